@@ -261,48 +261,37 @@ Macro                  Count  Size (um)        Area (um2)
 Total                  14                      21,338.5
 =====================  =====  ===============  ===========
 
-**Core.** We expect about 8,700 um2 of standard cells after routing
-(estimate). That is 6,700 to 7,500 um2 of scan netlist, 8% to 24% growth in
-repair and buffering, and hold buffers on the 2,312 macro inputs.
-Utilization is the standard-cell area (logic, clock tree, repair and hold
-buffers, taps, without fill or decap) over the core area less the macro
-area::
+**Core.** We expected about 8,700 um2 of standard cells after routing
+(estimate): 6,700 to 7,500 um2 of scan netlist, 8% to 24% growth in repair
+and buffering, and hold buffers on the 2,312 macro inputs. Utilization is
+the standard-cell area (logic, clock tree, repair and hold buffers, taps,
+without fill or decap) over the core area less the macro area. The sign-off
+command's own utilization counts the macros as well, so it reads much
+higher.
 
-    core            256 x 160 um                  = 40,960 um2
-    less macros     40,960 - 21,338.5             = 19,621.5 um2
-    base            8,700 / 19,621.5              = 44%
-    rule logging    8,700 x 1.08 / 19,621.5       = 48%
-
-The aspect ratio is 1.6:1. The sign-off command's own utilization counts the
-macros, so it reads (8,700 + 21,338.5) / 40,960 = 73% here. The outline
-is fixed at RTL freeze from the routed area of the first full pass.
-
-**Outline proposed for RTL freeze.** The first routed base revision (run 7
-in the runs table, commit 9e5cf8f) has 9,305 um2 of standard cells, taps,
-clock tree, repair and hold buffers included and fill excluded, which is
-47.5% of the current 19,582 um2 of free core. For 44%::
+**Outline.** The outline was fixed at RTL freeze from the first routed
+base revision (run 7 in the runs table, commit 9e5cf8f). That run had
+9,305 um2 of standard cells, which was 47.5% of its 19,582 um2 of free
+core. For 44%::
 
     free core       9,305 / 0.44                  = 21,148 um2
     core            21,148 + 21,338.5             = 42,487 um2
     height          75 x 2.16 um (M4 track period) = 162.00 um
     width           42,487 / 162.00               = 262.3 um
-    proposed core   262.33 x 162.00 um (1.62:1)   = 42,497 um2
-    die             core + 2 x 2.16 um margin     = 266.65 x 166.32 um = 44,350 um2
+    core            262.332 x 162.00 um (1.62:1)  = 42,498 um2
+    die             core + 2 x 2.16 um margin     = 266.652 x 166.32 um = 44,350 um2
+    free core       42,498 - 21,338.5             = 21,159 um2
 
-The height is a whole number of 2.16 um periods so that the wall's pin
-columns stay on M4 tracks. The wall (244.4 um) fits with 17.9 um to spare,
-and the band is 162.00 - 84.00 = 78.0 um high. The rule-logging revision
-was placed in the proposed outline (run 8): 8,576 um2 of cells, 40.5% at
-placement, with every floorplan region under its density budget (east end
-44.0% against 55%, rule map channel 29.0% against 40%, band west 49.3%
-against 60%). With the base revision's growth from placement to routing
-(16%) it would read about 47% routed, near the specification's 48%. This is
-a proposal
-from one routed pass with setup still missed by 94 ps. Closing that miss
-adds cell area, so the figure is checked again on the next routed pass
-before the outline is frozen.
+The core is 4,858 sites by 600 rows. The height is a whole number of
+2.16 um periods so that the wall's pin columns stay on M4 tracks. The wall
+(244.4 um) fits with 17.9 um to spare, and the band is 162.00 - 84.00 =
+78.0 um high. The rule-logging revision was placed in this outline before
+it was frozen (run 8): 8,576 um2 of cells, 40.5% at placement, with every
+floorplan region under its density budget. Closure must now fit in
+21,159 um2 at 44% (9,310 um2) for the base revision and at 48%
+(10,156 um2) with rule logging, each within one point.
 
-**Wall.** Two 84 um macros cannot share a column in a 160 um core, so the
+**Wall.** Two 84 um macros cannot share a column in a 162 um core, so the
 ten tall macros stand side by side. They form five facing pairs, west to
 east: (src L0, dst L0), (src L1, dst L1), (src L2, dst L2), (src L3,
 dst L3) and (rule map low, rule map high). Every macro has all its signal
@@ -314,13 +303,12 @@ back to back::
     rule pair       2 x 33.25 + 20                =  86.5 um
     wall                                          = 244.3 um
 
-This leaves 11.7 um of the 256 um core width, so the wall sets the
-narrowest outline that can be frozen. The trie channels are 6 um wide. The
+This leaves 17.9 um of the 262.332 um core width. The trie channels are 6 um wide. The
 rule channel is 20 um wide because the class maps put a pin on every M4
 track, and the encoder and the hold buffers of the bitmap macros' inputs
 (about 1,060 of them) sit at its foot.
 
-**Band.** The band is 160 - 84 = 76 um high. The bucket tables sit under
+**Band.** The band is 162 - 84 = 78 um high. The bucket tables sit under
 the fourth pair and the class maps under the rule pair, flush with the
 south edge and facing the same channels, so all four bitmap macros face the
 encoder below the rule channel. The class maps are flipped so their read
@@ -338,9 +326,9 @@ bucket 0, 1            MY, R0       south   120.582, 143.316
 class map low, high    R180, MX     south   160.056, 213.354
 =====================  ===========  ======  ===================
 
-The x positions are in die coordinates for the current outline (core from
-2.16 um). The wall stands flush with the west core edge and leaves an
-11.6 um pocket at the east end. The floorplan script derives the positions
+The x positions are in die coordinates (core from
+2.16 um). The wall stands flush with the west core edge and leaves a
+17.9 um pocket at the east end. The floorplan script derives the positions
 from the outline, with every pin column on an M4 track.
 
 Each trie hop runs from one channel to the next, 39.4 um east and up to
@@ -356,7 +344,7 @@ revision's logic is placed in the proposed outline before it is frozen.
 
 **Pins.** ``hdr_in_valid`` and ``hdr_in_data`` take the band's height on
 the west edge, and ``hdr_out_valid`` and ``hdr_out_data`` on the east
-edge. That is 513 pins in 76 um, one pin per 0.15 um or about three M4
+edge. That is 513 pins in 78 um, one pin per 0.15 um or about three M4
 tracks. The 37 clock, reset and scan pins are grouped near the middle of
 the south edge, west of the bucket tables. The north edge has no pins.
 

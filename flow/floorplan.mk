@@ -4,12 +4,11 @@ IZOLA_FLOORPLAN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 IZOLA_SCRIPTS := $(IZOLA_FLOORPLAN_DIR)/scripts
 
 # Outline
-# The core is 4741 sites by 592 rows. The rows and the M4 tracks come back into step every
-# 2.16 um, so the margin is 2.16 um and the wall's pins land on tracks. With 592 rows the
-# wall then leaves 0.24 um above it, less than one row. The outline is fixed from the routed
-# area of the first full pass.
-export IZOLA_CORE_WIDTH ?= 256.014
-export IZOLA_CORE_HEIGHT ?= 159.84
+# Frozen at RTL freeze from the first routed pass: a core of 4858 sites by 600 rows. The rows
+# and the M4 tracks come back into step every 2.16 um, so the margin and the height are whole
+# periods of it and the wall's pins land on tracks.
+export IZOLA_CORE_WIDTH ?= 262.332
+export IZOLA_CORE_HEIGHT ?= 162.00
 export IZOLA_CORE_MARGIN ?= 2.16
 IZOLA_DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", $(IZOLA_CORE_WIDTH) + 2 * $(IZOLA_CORE_MARGIN) }')
 IZOLA_DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", $(IZOLA_CORE_HEIGHT) + 2 * $(IZOLA_CORE_MARGIN) }')
@@ -51,10 +50,10 @@ export TAPCELL_TCL = $(IZOLA_SCRIPTS)/tapcell.tcl
 # Power grid
 export PDN_TCL = $(IZOLA_SCRIPTS)/pdn.tcl
 
-# Scan flop swap and stitching
+# Scan flop swap, write-data gates and scan stitching
 # SI is tied low until the chains are stitched by location after global placement.
 export POST_FLOORPLAN_TCL = $(IZOLA_SCRIPTS)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(IZOLA_SCRIPTS)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(IZOLA_SCRIPTS)/global_place_post.tcl
 
 # Supply pins of the cells added in placement, and densities by region
 export POST_DETAIL_PLACE_TCL = $(IZOLA_SCRIPTS)/place_checks.tcl

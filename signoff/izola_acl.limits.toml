@@ -60,5 +60,11 @@ value = "bench_lookups_per_kcycle / period_ns"
 min = 1060
 
 [[goal]]
-figure = "bench_max_latency_cycles"
+figure = "bench_latency_cycles"
 max = 14
+
+# Outline frozen at RTL freeze: die 266.65 x 166.32 um, core 262.33 x 162.00 um
+[[goal]]
+figure = "die_area_um2"
+min = 44330
+max = 44370
