@@ -5,12 +5,16 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-DESIGN_JSON = designs/izola_acl.json
-SIGNOFF_CONFIG = signoff/izola_acl.toml
-FLOW_CONFIG = flow/izola_acl.mk
-ORFS_RESULTS = build/orfs/results/asap7/izola_acl/base
-STAMPS = build/orfs/stamps
-SIM_DIR = build/sim
+# Revision: izola_acl (base) or izola_acl_log (rule logging)
+REVISION ?= izola_acl
+REVISIONS = izola_acl izola_acl_log
+DESIGN_JSON = designs/$(REVISION).json
+SIGNOFF_CONFIG = signoff/$(REVISION).toml
+FLOW_CONFIG = flow/$(REVISION).mk
+FLOW_CONFIGS = $(sort flow/izola_acl.mk $(FLOW_CONFIG))
+ORFS_RESULTS = build/orfs/results/asap7/$(REVISION)/base
+STAMPS = build/orfs/stamps/$(REVISION)
+SIM_DIR = build/sim/$(REVISION)
 
 # The platform sets DONT_USE_CELLS itself, so ours goes on the command line. DFFHQx4 has no scan
 # twin, and the scan swap needs every flop as a DFFHQN.
@@ -23,16 +27,16 @@ RTL_FILES = rtl/izola_pkg.sv $(filter-out rtl/izola_pkg.sv,$(sort $(wildcard rtl
 FLOW_SDC = constraints/izola_acl.sdc
 FLOW_SDC_FILES = $(FLOW_SDC) $(shell sed -n 's|^source \(constraints/.*\.sdc\)$$|\1|p' $(FLOW_SDC))
 SCRIPTS = flow/scripts
-FLOORPLAN_SCRIPTS = $(addprefix $(SCRIPTS)/,macro_place.tcl regions.tcl region_boxes.tcl pins.tcl \
-	tapcell.tcl pdn.tcl scan_swap.tcl)
-PLACE_SCRIPTS = $(addprefix $(SCRIPTS)/,scan_stitch.tcl scan_chains.tcl place_checks.tcl \
-	region_density.tcl region_boxes.tcl)
+FLOORPLAN_SCRIPTS = $(addprefix $(SCRIPTS)/,wire_rc.tcl macro_place.tcl regions.tcl region_boxes.tcl \
+	pins.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
+PLACE_SCRIPTS = $(addprefix $(SCRIPTS)/,global_place_post.tcl write_gates.tcl scan_stitch.tcl \
+	scan_chains.tcl place_checks.tcl region_density.tcl region_boxes.tcl)
 CTS_SCRIPTS = $(addprefix $(SCRIPTS)/,cts_pre.tcl cts_post.tcl)
 GRT_SCRIPTS = $(addprefix $(SCRIPTS)/,grt_pre.tcl)
-FINISH_SCRIPTS = $(addprefix $(SCRIPTS)/,top_layer_rc.tcl)
+FINISH_SCRIPTS = $(addprefix $(SCRIPTS)/,eco.tcl top_layer_rc.tcl)
 
-.PHONY: all synth floorplan place cts grt route finish gds timing-cts timing-final bench model cases early \
-	signoff signoff-run own-checks ci FORCE
+.PHONY: all synth floorplan place cts grt route finish gds timing-cts timing-final picture bench model cases early \
+	signoff signoff-run own-checks hand-off ci FORCE
 all: gds
 
 # Stage stamps
@@ -47,31 +51,31 @@ define write_hash
 endef
 
 $(STAMPS)/synth.hash: FORCE
-	$(call write_hash, sha256sum $(FLOW_CONFIG) $(RTL_FILES) $(FLOW_SDC_FILES) $(wildcard flow/synth*.tcl); \
+	$(call write_hash, sha256sum $(FLOW_CONFIGS) $(RTL_FILES) $(FLOW_SDC_FILES) $(wildcard flow/synth*.tcl); \
 		echo '$(DONT_USE)'; yosys -V)
 
 $(STAMPS)/floorplan.hash: $(STAMPS)/synth.done FORCE
 	$(call write_hash, cat $(STAMPS)/synth.hash; \
-		sha256sum $(FLOW_CONFIG) flow/floorplan.mk $(FLOORPLAN_SCRIPTS) $(FLOW_SDC_FILES); openroad -version)
+		sha256sum $(FLOW_CONFIGS) flow/floorplan.mk $(FLOORPLAN_SCRIPTS) $(FLOW_SDC_FILES); openroad -version)
 
 $(STAMPS)/place.hash: $(STAMPS)/floorplan.done FORCE
 	$(call write_hash, cat $(STAMPS)/floorplan.hash; \
-		sha256sum $(FLOW_CONFIG) flow/floorplan.mk $(PLACE_SCRIPTS) $(FLOW_SDC_FILES))
+		sha256sum $(FLOW_CONFIGS) flow/floorplan.mk $(PLACE_SCRIPTS) $(FLOW_SDC_FILES))
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.done FORCE
-	$(call write_hash, cat $(STAMPS)/place.hash; sha256sum $(FLOW_CONFIG) $(CTS_SCRIPTS))
+	$(call write_hash, cat $(STAMPS)/place.hash; sha256sum $(FLOW_CONFIGS) $(CTS_SCRIPTS))
 
 $(STAMPS)/grt.hash: $(STAMPS)/cts.done FORCE
-	$(call write_hash, cat $(STAMPS)/cts.hash; sha256sum $(FLOW_CONFIG) $(GRT_SCRIPTS))
+	$(call write_hash, cat $(STAMPS)/cts.hash; sha256sum $(FLOW_CONFIGS) $(GRT_SCRIPTS))
 
 $(STAMPS)/route.hash: $(STAMPS)/grt.done FORCE
-	$(call write_hash, cat $(STAMPS)/grt.hash; sha256sum $(FLOW_CONFIG); echo $(ROUTE_CORES))
+	$(call write_hash, cat $(STAMPS)/grt.hash; sha256sum $(FLOW_CONFIGS); echo $(ROUTE_CORES))
 
 $(STAMPS)/finish.hash: $(STAMPS)/route.done FORCE
-	$(call write_hash, cat $(STAMPS)/route.hash; sha256sum $(FLOW_CONFIG) $(FINISH_SCRIPTS))
+	$(call write_hash, cat $(STAMPS)/route.hash; sha256sum $(FLOW_CONFIGS) $(FINISH_SCRIPTS))
 
 $(STAMPS)/gds.hash: $(STAMPS)/finish.done FORCE
-	$(call write_hash, cat $(STAMPS)/finish.hash; sha256sum $(FLOW_CONFIG))
+	$(call write_hash, cat $(STAMPS)/finish.hash; sha256sum $(FLOW_CONFIGS))
 
 # ORFS stages
 #
@@ -101,15 +105,17 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash
 	$(ORFS) do-grt
 	touch $@
 
-# Detailed routing takes most of the run, so it gets more threads than the other stages.
-ROUTE_CORES = 8
+# Detailed routing takes most of the run, so it gets more threads than the other stages. The
+# two revisions route side by side in `make signoff`, on 7 threads each.
+ROUTE_CORES = 7
 $(STAMPS)/route.done: $(STAMPS)/route.hash
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The fill step holds the ECO, whose detailed route takes the routing threads.
 $(STAMPS)/finish.done: $(STAMPS)/finish.hash
 	$(ORFS) clean_finish
-	$(ORFS) do-finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish
 	touch $@
 
 $(STAMPS)/gds.done: $(STAMPS)/gds.hash
@@ -127,7 +133,7 @@ gds: $(STAMPS)/gds.done
 
 # Setup and hold by mode and corner, one session each: after the tree from placement
 # parasitics, and on the final database from its SPEF
-ORFS_REPORTS = build/orfs/reports/asap7/izola_acl/base
+ORFS_REPORTS = build/orfs/reports/asap7/$(REVISION)/base
 TIMING_RUNS = func-slow func-fast shift-slow shift-fast
 define mode_timing
 	@for run in $(TIMING_RUNS); do \
@@ -144,6 +150,11 @@ timing-cts: cts
 
 timing-final: finish
 	$(call mode_timing,6_final,$(ORFS_RESULTS)/6_final.spef)
+
+# Layout picture for the README, drawn from the routed database (committed with its generator)
+PYTHON_EXE ?= /opt/eda/bin/python
+picture: finish
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(ORFS_RESULTS)/6_final.odb doc/images/$(REVISION)_routed.png
 
 # Bench
 BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
@@ -191,9 +202,19 @@ cases:
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_place.odb
 
-# Full sign-off: every stage from synthesis to GDS, the command's whole run, and the
-# project's own checks, each run even when the other fails
-signoff: gds
+# Full sign-off: both revisions side by side, each from synthesis to GDS with the command's
+# whole run and the project's own checks, then the views and the pin comparison. Every part
+# runs even when another fails, and the target fails if any did.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j2 $(REVISIONS:%=signoff-revision.%) || status=1; \
+	$(MAKE) --no-print-directory -k hand-off || status=1; \
+	exit $$status
+
+signoff-revision.%:
+	$(MAKE) --no-print-directory REVISION=$* signoff-revision
+
+signoff-revision: gds
 	$(MAKE) --no-print-directory -k signoff-run own-checks
 
 signoff-run:
@@ -201,6 +222,12 @@ signoff-run:
 
 # The project's own checks (own-checks)
 include checks/checks.mk
+
+# Hand-off views of both revisions, their port check and the pin comparison between them
+include flow/views.mk
+
+hand-off:
+	$(MAKE) --no-print-directory -j4 views views-check pin-table VIEW_REVISIONS="$(REVISIONS)"
 
 # CI: the model's tests, the bench with coverage and mutants, the flow through placement with the
 # early sign-off of its constraints and taps, and the floorplan check of the placed design

@@ -8,24 +8,28 @@ OPENROAD_PYTHON = openroad -python -no_splash -exit -threads 4
 OPENROAD_TCL = openroad -no_splash -exit -threads 4
 PLACED_DB = $(ORFS_RESULTS)/3_place.odb
 FINAL_DB = $(ORFS_RESULTS)/6_final.odb
+FINAL_SPEF = $(ORFS_RESULTS)/6_final.spef
 FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
 
-OWN_CHECKS = floorplan-check utilization slvt-share shift-checked scan-shift xprop
+OWN_CHECKS = floorplan-check utilization slvt-share shift-checked port-registers scan-shift xprop
 .PHONY: own-checks floorplan-check-ci $(OWN_CHECKS)
 
 own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
 floorplan-check: place
-	$(OPENROAD_PYTHON) checks/floorplan_check.py $(PLACED_DB)
+	$(OPENROAD_PYTHON) checks/floorplan_check.py $(PLACED_DB) --config $(FLOW_CONFIG)
 
 # In CI a miss is accepted only while signoff/pending lists the check by name, with its figure.
 floorplan-check-ci: place
-	$(OPENROAD_PYTHON) checks/floorplan_check.py $(PLACED_DB) || \
+	$(OPENROAD_PYTHON) checks/floorplan_check.py $(PLACED_DB) --config $(FLOW_CONFIG) || \
 		{ grep '^floorplan-check ' signoff/pending && echo "floorplan check: miss listed as pending"; }
 
+# The specification's utilization: 44% for the base revision and about 48% with rule logging
+UTILIZATION_TARGET = $(if $(filter izola_acl_log,$(REVISION)),48,44)
+
 utilization:
-	$(OPENROAD_PYTHON) checks/utilization.py $(FINAL_DB)
+	$(OPENROAD_PYTHON) checks/utilization.py $(FINAL_DB) --target $(UTILIZATION_TARGET)
 
 slvt-share:
 	$(OPENROAD_PYTHON) checks/slvt_share.py $(FINAL_DB)
@@ -34,10 +38,17 @@ shift-checked:
 	IZOLA_DB=$(FINAL_DB) IZOLA_CORNER=SS $(OPENROAD_TCL) checks/shift_checked.tcl
 	IZOLA_DB=$(FINAL_DB) IZOLA_CORNER=FF $(OPENROAD_TCL) checks/shift_checked.tcl
 
+# FF is measured even when SS misses, and the target fails if either corner does.
+port-registers:
+	IZOLA_DB=$(FINAL_DB) IZOLA_SPEF=$(FINAL_SPEF) IZOLA_CORNER=SS $(OPENROAD_TCL) checks/port_registers.tcl; \
+	slow=$$?; \
+	IZOLA_DB=$(FINAL_DB) IZOLA_SPEF=$(FINAL_SPEF) IZOLA_CORNER=FF $(OPENROAD_TCL) checks/port_registers.tcl && \
+	exit $$slow
+
 scan-shift:
-	$(PYTHON) checks/scan_shift.py $(FINAL_NETLIST)
+	$(PYTHON) checks/scan_shift.py $(FINAL_NETLIST) --work build/checks/scan_shift/$(REVISION)
 
 xprop:
-	$(PYTHON) checks/xprop.py rtl
-	$(PYTHON) checks/xprop.py rtl --design designs/izola_acl_log.json --work build/checks/xprop_log
-	$(PYTHON) checks/xprop.py netlist $(FINAL_NETLIST)
+	$(PYTHON) checks/xprop.py rtl --design $(DESIGN_JSON) --work build/checks/xprop_rtl/$(REVISION)
+	$(PYTHON) checks/xprop.py netlist $(FINAL_NETLIST) --design $(DESIGN_JSON) \
+		--work build/checks/xprop_netlist/$(REVISION)

@@ -36,6 +36,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
+# Wire parasitics of the estimates, corrected against run 7's extraction
+export LAYER_PARASITICS_FILE = $(IZOLA_FLOW_DIR)scripts/wire_rc.tcl
+
 # Repair corners
 #
 # The fakeram views are typical only, so the same view stands in at both corners.
@@ -43,6 +46,16 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
+
+# Repair margins
+#
+# Run 7 met setup at global route and missed it by 94 ps at sign-off. With the corrected wire
+# capacitance the estimate should sit within about 25 ps of extraction, so repair aims 30 ps
+# above zero. Sign-off found 445 pins over the slew limit and one over the capacitance limit
+# that repair had passed, so repair_design keeps margins on both.
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10
 
 # Clock tree
 #
@@ -52,13 +65,27 @@ export HOLD_SLACK_MARGIN = 15
 export PRE_CTS_TCL = $(IZOLA_FLOW_DIR)scripts/cts_pre.tcl
 export POST_CTS_TCL = $(IZOLA_FLOW_DIR)scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+#
+# In run 7 one clock gate of stage 6 had its registers in two channels 60 um apart, and the
+# tree builder's clusters, bounded only by the buffers' load, left a leaf buffer in one
+# channel driving the other at 238 ps of slew (TT). Clusters are bounded to 10 sinks within
+# 30 um, and the tree's wires get a buffer every 60 um.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 30 \
+	-distance_between_buffers 60 -repair_clock_nets -apply_ndr none \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(IZOLA_FLOW_DIR)scripts/grt_pre.tcl
+
+# ECO on the routed design
+#
+# The fill step repairs what setup and hold miss with extracted parasitics, and routes the
+# touched nets again (scripts/eco.tcl).
+export POST_DENSITY_FILL_TCL = $(IZOLA_FLOW_DIR)scripts/eco.tcl
+export IZOLA_ECO_SETUP_MARGIN = 10
+export IZOLA_ECO_HOLD_MARGIN = 10
 
 # GDS
 # The fakeram macros ship a LEF and no layout.

@@ -323,7 +323,352 @@ dict for {inst_name state} $sram_buffers {
   utl::info FLW 875 [format "%s clocked from %s, %d levels above the leaf's input" $inst_name \
     [$net getName] [dict get $state best_level]]
 }
+
+# Clock path to each SRAM
+#
+# The wall's clock pins are at the north edge, up to 200 um from their taps in the band, and
+# in run 7 one tap buffer drove that wire at up to 300 ps of slew. Each SRAM clock now runs
+# through a buffer every 40 um or less, the last one beside its pin.
+set segment_length [expr {round(40.0 * $dbu)}]
+set ::izola_path_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::izola_path_index 0
+
+proc izola_instance_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A buffer between the net on an SRAM clock pin and the pin
+proc izola_extend_clock { inst_name pin_name x y } {
+  set block [ord::get_db_block]
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  set upstream [$pin getNet]
+  set buffer [odb::dbInst_create $block $::izola_path_master "sram_clock_path_$::izola_path_index"]
+  set net [odb::dbNet_create $block "sram_clock_path_$::izola_path_index"]
+  incr ::izola_path_index
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Path buffers evenly between the tap buffer and the pin
+proc izola_space_path { state pin } {
+  lassign [izola_instance_centre [dict get $state buffer]] x0 y0
+  lassign [pin_centre $pin] x1 y1
+  set path [dict get $state path]
+  set count [llength $path]
+  for { set index 0 } { $index < $count } { incr index } {
+    set share [expr {double($index + 1) / $count}]
+    [lindex $path $index] setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] \
+      [expr {round($y0 + ($y1 - $y0) * $share)}]
+  }
+}
+
+foreach entry $::izola_macro_clocks {
+  lassign $entry inst_name pin_name
+  set state [dict get $sram_buffers $inst_name]
+  set pin [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [izola_instance_centre [dict get $state buffer]] x0 y0
+  lassign [pin_centre $pin] x1 y1
+  set count [expr {max(1, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $segment_length)))}]
+  set path {}
+  for { set index 0 } { $index < $count } { incr index } {
+    lappend path [izola_extend_clock $inst_name $pin_name $x1 $y1]
+  }
+  dict set state path $path
+  dict set state level [dict get $state best_level]
+  dict set state delays 0
+  dict set sram_buffers $inst_name $state
+  izola_space_path $state $pin
+  utl::info FLW 876 "$inst_name: $count buffers on its clock path."
+}
+
+# Useful skew at the SRAMs
+#
+# An SRAM's clock is moved towards the point where its worst setup slack in (from the
+# registers that launch into it) equals its worst setup slack out (its read paths). Later
+# means one more buffer beside the pin, earlier means a tap one level up the tree. The walk
+# at the trie SRAMs in run 7 left write data 94 ps short with 190 to 350 ps to spare on the
+# read side. Each SRAM takes at most six delay buffers, about 100 ps at SS, and a later
+# clock only while the hold slack at its inputs keeps 20 ps, because every input pin that
+# a later clock breaks needs hold buffers of its own (over 1,000 pins on the trie SRAMs).
+# The slacks are from placement parasitics before any repair.
+proc izola_sram_slacks { inst_name clock_pin } {
+  set inputs {}
+  set outputs {}
+  set holds {}
+  foreach pin [get_pins $inst_name/*] {
+    if { [get_property $pin lib_pin_name] eq $clock_pin } {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if { ![string is double -strict $slack] || abs($slack) > 1e6 } {
+      continue
+    }
+    if { [get_property $pin direction] eq "input" } {
+      lappend inputs $slack
+      set hold [get_property $pin slack_min]
+      if { [string is double -strict $hold] && abs($hold) < 1e6 } {
+        lappend holds $hold
+      }
+    } else {
+      lappend outputs $slack
+    }
+  }
+  if { $inputs eq {} || $outputs eq {} || $holds eq {} } {
+    return {}
+  }
+  return [list [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::min {*}$outputs] \
+    [tcl::mathfunc::min {*}$holds]]
+}
+
+set skew_step 12.0
+set max_delays 6
+set hold_reserve 20.0
+for { set round 0 } { $round < 10 } { incr round } {
+  estimate_parasitics -placement
+  set moved 0
+  foreach entry $::izola_macro_clocks {
+    lassign $entry inst_name pin_name
+    set state [dict get $sram_buffers $inst_name]
+    set slacks [izola_sram_slacks $inst_name $pin_name]
+    if { $slacks eq {} } {
+      continue
+    }
+    lassign $slacks slack_in slack_out hold_in
+    set shift [expr {($slack_out - $slack_in) / 2.0}]
+    set pin [[$block findInst $inst_name] findITerm $pin_name]
+    if { $shift > $skew_step && $hold_in > $hold_reserve && [dict get $state delays] < $max_delays } {
+      lassign [pin_centre $pin] x y
+      izola_extend_clock $inst_name $pin_name $x $y
+      dict incr state delays
+      incr moved
+    } elseif { $shift < -$skew_step && [dict get $state delays] > 0 } {
+      set last [[$pin getNet] getITerms]
+      foreach iterm $last {
+        if { [$iterm isOutputSignal] } {
+          set delay_buffer [$iterm getInst]
+        }
+      }
+      set upstream [[$delay_buffer findITerm A] getNet]
+      set own_net [$pin getNet]
+      $pin disconnect
+      $pin connect $upstream
+      odb::dbInst_destroy $delay_buffer
+      odb::dbNet_destroy $own_net
+      dict incr state delays -1
+      incr moved
+    } elseif { $shift < -$skew_step && [dict get $state level] + 1 < [llength [dict get $state ancestors]] } {
+      dict incr state level
+      set tap [lindex [dict get $state ancestors] [dict get $state level]]
+      set input [dict get $state input]
+      $input disconnect
+      $input connect $tap
+      place_tap [dict get $state buffer] $tap
+      izola_space_path $state $pin
+      incr moved
+    }
+    dict set sram_buffers $inst_name $state
+  }
+  if { $moved == 0 } {
+    break
+  }
+}
+foreach entry $::izola_macro_clocks {
+  lassign $entry inst_name pin_name
+  set state [dict get $sram_buffers $inst_name]
+  lassign [concat [izola_sram_slacks $inst_name $pin_name] {{} {} {}}] slack_in slack_out hold_in
+  utl::info FLW 877 [format "%s: tap %d levels up, %d delay buffers, setup in %s ps, out %s ps,\
+    hold in %s ps" $inst_name [dict get $state level] [dict get $state delays] $slack_in \
+    $slack_out $hold_in]
+}
+detailed_placement
 estimate_parasitics -placement
+
+# Port register balance
+#
+# The input register lies along the west edge and the output register along the east edge,
+# behind clock gates of their own. In run 7 the output register was clocked 39 ps before the
+# input register on average at SS, and the port registers spread over 84 ps. Every clock gate
+# or leaf buffer that clocks port registers gets a delay buffer at its clock input, one at a
+# time, while its port registers' mean arrival is more than 12 ps before the latest group's
+# as built. One buffer adds about 16 ps at SS, and an aim taken afresh each round rose by that
+# much every round. Groups of fewer than 16 port registers take part but do not set the aim.
+proc izola_chain_cells { net direction } {
+  # Cells reached from a net through buffers and inverters, forward to loads or back to drivers
+  set found {}
+  set pending [list $net]
+  set seen [dict create]
+  while { $pending ne {} } {
+    set pending [lassign $pending net]
+    if { [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { $direction eq "forward" && [$iterm isInputSignal] } {
+        if { [regexp {^(BUF|INV|HB)} $master] } {
+          lappend pending [[$inst findITerm Y] getNet]
+        } elseif { [string match "SDFH*" $master] && [[$iterm getMTerm] getName] eq "D" } {
+          lappend found $inst
+        }
+      } elseif { $direction eq "back" && [$iterm isOutputSignal] } {
+        if { [regexp {^(BUF|INV|HB)} $master] } {
+          lappend pending [[$inst findITerm A] getNet]
+        } elseif { [string match "SDFH*" $master] } {
+          lappend found $inst
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc izola_port_registers { } {
+  set registers [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if { [regexp {^hdr_in_} $name] } {
+      set cells [izola_chain_cells [$bterm getNet] forward]
+    } elseif { [regexp {^hdr_out_} $name] } {
+      set cells [izola_chain_cells [$bterm getNet] back]
+    } else {
+      continue
+    }
+    foreach inst $cells {
+      dict set registers [$inst getName] $inst
+    }
+  }
+  return [dict values $registers]
+}
+
+# A register's group: the first clock gate above it, delayed at its clock input, or else the
+# port registers on its leaf net, delayed by a buffer of their own
+proc izola_group_of { register } {
+  set net [[$register findITerm CLK] getNet]
+  set leaf $net
+  while { 1 } {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq {} } {
+      return [list leaf [$leaf getName]]
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match "ICG*" $master] } {
+      return [list gate [$driver getName]]
+    }
+    if { ![regexp {^(BUF|INV)} $master] } {
+      return [list leaf [$leaf getName]]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc izola_delay_buffer { upstream x y } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::izola_path_master "port_clock_delay_$::izola_path_index"]
+  set net [odb::dbNet_create $block "port_clock_delay_$::izola_path_index"]
+  incr ::izola_path_index
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upstream
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+proc izola_delay_group { key registers } {
+  lassign $key kind name
+  set block [ord::get_db_block]
+  if { $kind eq "gate" } {
+    set pin [[$block findInst $name] findITerm CLK]
+    lassign [[$pin getInst] getLocation] x y
+    set net [izola_delay_buffer [$pin getNet] $x $y]
+    $pin disconnect
+    $pin connect $net
+    return
+  }
+  set upstream [[[lindex $registers 0] findITerm CLK] getNet]
+  lassign [izola_instance_centre [lindex $registers 0]] x y
+  set net [izola_delay_buffer $upstream $x $y]
+  foreach register $registers {
+    set pin [$register findITerm CLK]
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
+proc izola_clock_arrival { register } {
+  set pin [get_pins [$register getName]/CLK]
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if { ![dict exists $arrivals clk_core slow] } {
+    utl::error FLW 879 "[$register getName]/CLK has no clk_core arrival at the slow corner."
+  }
+  return [expr {[dict get $arrivals clk_core slow] * 1e12}]
+}
+
+set port_registers [izola_port_registers]
+if { [llength $port_registers] < 1000 } {
+  utl::error FLW 878 "Only [llength $port_registers] port registers found."
+}
+set groups [dict create]
+foreach register $port_registers {
+  dict lappend groups [izola_group_of $register] $register
+}
+set delays [dict create]
+set aim {}
+for { set round 0 } { $round < 6 } { incr round } {
+  estimate_parasitics -placement
+  # The path iterator reads arrivals as they stand, so timing is brought up to date first.
+  sta::worst_slack_cmd max
+  set means [dict create]
+  dict for {key registers} $groups {
+    set sum 0.0
+    foreach register $registers {
+      set sum [expr {$sum + [izola_clock_arrival $register]}]
+    }
+    set mean [expr {$sum / [llength $registers]}]
+    dict set means $key $mean
+    if { $round == 0 && [llength $registers] >= 16 && ($aim eq {} || $mean > $aim) } {
+      set aim $mean
+    }
+  }
+  set delayed 0
+  dict for {key mean} $means {
+    if { $mean < $aim - 12.0 } {
+      izola_delay_group $key [dict get $groups $key]
+      dict incr delays $key
+      incr delayed
+    }
+  }
+  utl::report [format "Port registers, round %d: %d groups, aim %.1f ps, %d delayed" $round \
+    [dict size $groups] $aim $delayed]
+  if { $delayed == 0 } {
+    break
+  }
+}
+dict for {key registers} $groups {
+  utl::report [format "  %-4s %-55s %4d registers, %d delay buffers, mean clock arrival %.1f ps" \
+    {*}$key [llength $registers] [expr {[dict exists $delays $key] ? [dict get $delays $key] : 0}] \
+    [dict get $means $key]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The port delays count from the port registers' mean arrival, which has moved.
+source $::env(IZOLA_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 report_sram_clocks "SRAM clock arrival against the register mean, before repair"
 report_worst_slack -max
@@ -332,6 +677,11 @@ report_tns
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Setup, then hold at both corners, with the flow's margins
+#
+# The platform bars every *xp* cell, the kit's delay cells among them. With buffers only,
+# hold repair put in 10,922 cells here, mostly on SRAM inputs, so the delay cells are
+# allowed for it.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -72,6 +72,37 @@ proc port_driver { net } {
   return ""
 }
 
+# A scan_out port that a tie cell drove had no buffer from buffer_ports. It gets one of the
+# same cell as the other output ports, placed at the port, so that no flop drives a pin.
+proc add_port_buffer { bterm net chain } {
+  set block [ord::get_db_block]
+  set master ""
+  foreach port [$block getBTerms] {
+    set driver [port_driver [$port getNet]]
+    if { [$port getIoType] eq "OUTPUT" && $driver ne ""
+      && [string match "BUF*" [[[$driver getInst] getMaster] getName]] } {
+      set master [[$driver getInst] getMaster]
+      break
+    }
+  }
+  if { $master eq "" } {
+    utl::error FLW 855 "No buffered output port to take a buffer cell from."
+  }
+  set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [[$buffer getMaster] getWidth], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$buffer getMaster] getHeight], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 856 "[$bterm getName] buffered by [$master getName]."
+}
+
 # Position along the serpentine: stripe, then x, reversed in odd stripes
 proc serpentine { x y stripe } {
   set band [expr {$y / $stripe}]
@@ -133,8 +164,12 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
   }
 
   lassign [output_join "scan_out\[$chain\]"] join dead
-  $join disconnect
-  $join connect $previous
+  if { [string match "*dbBTerm*" $join] } {
+    add_port_buffer $join $previous $chain
+  } else {
+    $join disconnect
+    $join connect $previous
+  }
   foreach inst $dead {
     foreach iterm [$inst getITerms] {
       lappend loose [$iterm getNet]

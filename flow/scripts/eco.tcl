@@ -1,0 +1,92 @@
+# Timing ECO on the routed design, as POST_DENSITY_FILL_TCL
+#
+# The fill step has copied 5_route.odb to 6_1_fill.odb. When the routed design misses setup or
+# hold with extracted parasitics, we repair it here, route it again along its guides, and
+# write 6_1_fill.odb over the copy. A clean design is left as it is.
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set setup_margin $::env(IZOLA_ECO_SETUP_MARGIN)
+set hold_margin $::env(IZOLA_ECO_HOLD_MARGIN)
+
+# Parasitics of the routed wires, read for each corner
+proc izola_extract { name } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc izola_slack { title } {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::report [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $title \
+    $setup [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    $hold [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  return [list $setup $hold]
+}
+
+izola_extract 6_1_eco_before
+lassign [izola_slack "Routed design"] setup hold
+if { $setup >= $setup_margin && $hold >= $hold_margin } {
+  utl::info FLW 890 "No ECO: setup and hold meet their margins."
+  return
+}
+
+# Repair with the routed parasitics, with the kit's delay cells allowed for hold as in
+# cts_post.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+global_route -start_incremental
+if { $setup < $setup_margin } {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 5 -verbose
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
+detailed_placement
+check_placement -verbose
+
+# The detailed router starts over on a design with any wires left (run 7's ECO trial reached
+# four million violations and crashed), so every signal net loses its wires and is routed
+# again along its guides. The guides of the nets that the repair touched come from the
+# incremental global route.
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name]
+    || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+    incr changed
+  }
+}
+set cleared 0
+foreach net [$block getNets] {
+  if { [$net getSigType] in {POWER GROUND} || [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+utl::info FLW 891 "$changed cells changed, $cleared nets to route again."
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/6_1_eco_drc.rpt -verbose 1
+if { ![design_is_routed] } {
+  utl::error FLW 892 "The ECO left nets unrouted."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+izola_extract 6_1_eco_after
+izola_slack "After the ECO"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
