@@ -1,203 +1,390 @@
 Izola-ACL integration notes
 ===========================
 
-Izola-ACL sits between the parser and the egress of one port direction. It
-takes a 512-bit header vector a cycle on its west edge with no backpressure
-and returns it on its east edge 12 cycles later, with the verdict in bits
-511:448. The DPU carries four of these blocks. The behaviour at the ports is
-defined in Izola-ACL interface, and the internals in Izola-ACL
-specification. Figures marked *estimate* are replaced by those of the first
-full pass.
+Izola-ACL sits between the parser and the next block of one port direction.
+It takes a 512-bit header vector on its west edge in every cycle, with no
+backpressure, and returns it on its east edge 12 cycles later with the
+verdict in bits 511:448. The header pins line the west and east edges beside
+the logic band along the south, so the parser abuts the west edge and the
+next block the east edge. The clock, reset and scan pins form one group near
+the middle of the south edge, and the north edge, lined by the SRAM macros,
+has no pins. The behaviour at the ports is defined in Izola-ACL interface and
+the internals in Izola-ACL specification.
 
-Ports and pins
---------------
+Every measured figure names its run, as numbered in Izola-ACL runs. Most
+come from run 7, the first routed base revision (commit 9e5cf8f).
 
-=================  ===  =====  =====  ============  ===================
-Port               Dir  Width  Edge   Clock         Delay at the pin
-=================  ===  =====  =====  ============  ===================
-``hdr_in_valid``   in   1      west   ``clk_core``  input 380 ps
-``hdr_in_data``    in   512    west   ``clk_core``  input 380 ps
-``hdr_out_valid``  out  1      east   ``clk_core``  output 420 ps
-``hdr_out_data``   out  512    east   ``clk_core``  output 420 ps
-``clk_core``       in   1      south
-``scan_clk``       in   1      south
-``rst_n``          in   1      south  ``clk_core``  input 470 ps
-``test_mode``      in   1      south  static        input 470 ps
-``scan_en``        in   1      south  ``scan_clk``  input 470 ps
-``scan_in``        in   16     south  ``scan_clk``  input 470 ps
-``scan_out``       out  16     south  ``scan_clk``  output 470 ps
-=================  ===  =====  =====  ============  ===================
+Revisions
+---------
 
-The header pins span the south 76 um of the west and east edges, where the
-logic band lies, so the parser should abut the west edge and the egress the
-east edge. The 37 clock, reset and scan pins are grouped near the middle of
-the south edge. There are no pins on the north edge, which is lined by the
-SRAM macros. The outline is about 256 x 160 um (estimate) and is fixed at
-RTL freeze. Exact pin positions are in the delivered LEF.
+Both revisions are built from the same RTL, and both deliver a cell named
+``izola_acl``. The rule-logging revision is built with ``IZOLA_RULE_LOG``
+defined. It lets software mark rules for logging and reports, for a sample
+of the lookups, the first marked rule that applies (Izola-ACL interface,
+Rule-logging revision). The outline, the macro placement and the pins are
+the same in both, so the chip can take either without changes at the
+boundary.
+
+=============  =================  ==================  =================  ==========  ======
+Revision       Build name         Define              Cells (synthesis)  Scan flops  Run
+=============  =================  ==================  =================  ==========  ======
+base           ``izola_acl``      none                49,550             10,289      run 4
+rule logging   ``izola_acl_log``  ``IZOLA_RULE_LOG``  52,549             10,962      run 5
+=============  =================  ==================  =================  ==========  ======
+
+Choose the base revision unless the DPU uses rule logging. Software written
+for the logging revision also runs on the base revision, where the log
+opcodes leave the packet unchanged and the ``log`` and ``log_rule`` bits
+read 0. The logging revision has been placed in the frozen outline (run 8)
+but not yet routed, so it has no views and no measured power or timing.
+
+Clocks and modes
+----------------
+
+============  ========  ==============================================
+Clock         Period    Use
+============  ========  ==============================================
+``clk_core``  941 ps    every flop and macro while ``test_mode`` is 0
+``scan_clk``  10 ns     every flop and macro while ``test_mode`` is 1
+============  ========  ==============================================
+
+``clk_core`` must also clock the parser and the next block, because the
+header crosses both edges without synchronization. ``scan_clk`` comes from
+the tester and can be left still in functional use.
+
+==========  =============  ===========  ============
+Mode        ``test_mode``  ``scan_en``  Clock
+==========  =============  ===========  ============
+functional  0              0            ``clk_core``
+shift       1              1            ``scan_clk``
+capture     1              0            ``scan_clk``
+==========  =============  ===========  ============
+
+The two clocks meet in a plain AND-OR mux near the south pin group, and one
+tree drives every flop and the 14 macro clock pins from there. The mux is not
+glitch-free, so ``test_mode`` must change only while both clocks are held
+low. ``test_mode`` is static and is tied or driven low in functional use, as
+is ``scan_en``. ``scan_en`` is the shift enable of every scan flop and also
+the test enable of every clock gate. Capture runs on ``scan_clk`` as well, so
+scan tests run at 100 MHz and there is no at-speed test.
 
 Port budgets
 ------------
 
-The delays above are the external share of one 941 ps cycle, measured from
-the ``clk_core`` edge.
+The constraints of the project give each port the share of the cycle that
+lies outside the block. The delays count from the mean arrival of the clock
+at the port registers, not from the ``clk_core`` pin. The clock tree of the
+chip should therefore balance the registers of the parser and the next block
+against the port registers, which sit a whole insertion delay behind the
+``clk_core`` pin.
 
-* The parser must present ``hdr_in_*`` at the pins within 380 ps of the
-  edge. The block keeps 503 ps for itself after uncertainty and skew.
-* ``hdr_out_*`` are valid at the pins 521 ps after the edge at the latest,
-  and the receiver may use up to 420 ps of the cycle.
-* ``rst_n``, ``test_mode``, ``scan_en`` and ``scan_in`` must arrive within
-  470 ps of their clock edge, and ``scan_out`` leaves 470 ps for the
-  receiver. The test pins are timed in both modes.
-* Every input is driven by a ``BUFx4_ASAP7_75t_L`` and every output drives
-  4 fF. Minimum external delays are 0, so inputs may change right after the
-  edge.
+====================================  ============  ========  ========  ======
+Ports                                 Clock         Max (ps)  Min (ps)  Mode
+====================================  ============  ========  ========  ======
+``hdr_in_valid``, ``hdr_in_data``     ``clk_core``  380       0         func
+``hdr_out_valid``, ``hdr_out_data``   ``clk_core``  420       0         func
+``rst_n``                             ``clk_core``  470       0         func
+``test_mode``, ``scan_en``            ``clk_core``  470       0         func
+``scan_in``, ``scan_out``             ``clk_core``  470       0         func
+every signal port                     ``scan_clk``  470       0         shift
+====================================  ============  ========  ========  ======
 
-The Liberty timing model gives the setup, hold and clock-to-output figures
-at the pins with the block's own clock insertion delay.
+Every input is taken as driven by a ``BUFx4_ASAP7_75t_L`` and every output
+as loaded with 4 fF. The parser thus has 380 ps from its clock edge to the
+west pins, and the next block receives the header with 420 ps of the cycle
+left. A minimum of 0 means an input may change right after the edge.
 
-Clocks
-------
+The generated SDC files of the views restate these budgets against the clock
+at the pin, so each number includes the insertion delay of its corner. STA
+takes the late arrival for maximum delays and the early one for minimum
+delays, and so do these files. All figures below are in ps and come from
+run 7.
 
-``clk_core`` runs at 941 ps (1.0627 GHz) and must be the clock of the parser
-and the egress that abut the block. ``scan_clk`` runs at 10 ns (100 MHz) and
-comes from the tester. The two are exclusive. ``test_mode`` selects
-``scan_clk`` for the whole block and is a static signal, held low in
-functional use. It should change only while both clocks are stopped, and a
-reset should follow. In functional use ``scan_clk`` may be left still.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 16 17 17 17 17
+
+   * - Mode
+     - Corner
+     - Clock at the reference register, early / late
+     - Header inputs, max / min
+     - Other inputs, max / min
+     - Header outputs, max / min
+     - ``scan_out``, max / min
+   * - func
+     - SS
+     - 378.2 / 432.6
+     - 812.6 / 378.2
+     - 902.6 / 378.2
+     - -12.6 / -378.2
+     - 37.4 / -378.2
+   * - func
+     - FF
+     - 221.4 / 253.0
+     - 633.0 / 221.4
+     - 723.0 / 221.4
+     - 167.0 / -221.4
+     - 217.0 / -221.4
+   * - shift
+     - SS
+     - 371.9 / 425.9
+     - 895.9 / 371.9
+     - 895.9 / 371.9
+     - 44.1 / -371.9
+     - 44.1 / -371.9
+   * - shift
+     - FF
+     - 217.6 / 248.0
+     - 718.0 / 217.6
+     - 718.0 / 217.6
+     - 222.0 / -217.6
+     - 222.0 / -217.6
+
+A header input maximum is thus the latest time after the edge at the
+``clk_core`` pin at which a bit may reach the west pin, and the minimum is
+the earliest time at which it may change. The Liberty models carry the same
+insertion delay inside every arc (see Hand-off views).
 
 Reset
 -----
 
 ``rst_n`` is active low and synchronous to ``clk_core``. The block has no
 reset synchronizer, so ``rst_n`` must come from a flop in the ``clk_core``
-domain, for example the chip's reset synchronizer. A reset of one edge is
-enough. While ``rst_n`` is low no header is accepted, the headers in flight
-are dropped and ``hdr_out_valid`` goes low one edge later. The outcome in
-every case is given in Izola-ACL interface, Reset.
+domain, such as the reset synchronizer of the chip. It is sampled at every
+rising edge. While it is low no header is accepted, the headers in flight
+are dropped, and ``hdr_out_valid`` goes low one edge later. A reset of one edge
+has the same effect as a longer one. The outcome for every header in flight
+is given in Izola-ACL interface, Reset.
 
-After reset, lookups are disabled and the default verdict is deny, so each
-lookup leaves with a deny verdict until software enables lookups. The
-control word, the extractor offsets and the hash seeds return to their reset
-values. The SRAM tables, the port ranges and the deny mask keep their
-content through a reset and are unknown after power-up. ``rst_n`` must be
-low for at least one ``clk_core`` edge after power-up, with the clock
-running, before the outputs are used.
+======================================  ==============================
+State                                   After a reset
+======================================  ==============================
+control word                            enable 0, ``default_deny`` 1
+extractor offsets                       0
+hash seeds                              ``30'h2A5C3E71``, ``30'h1D3B96C5``
+sampling word (rule logging)            0
+sampling LFSR (rule logging)            ``16'hACE1``
+SRAM tables, port ranges, deny mask     kept, unknown after power-up
+log mask (rule logging)                 kept, unknown after power-up
+======================================  ==============================
+
+After power-up, ``rst_n`` must be low for at least one ``clk_core`` edge,
+with the clock running, before the outputs are used. The first legal access
+is the header presented at the first edge with ``rst_n`` high, which is
+accepted and processed normally. Lookups start disabled, so every lookup
+leaves with a deny verdict until software has loaded the tables and enabled
+lookups. Configuration packets travel in the header stream and see the
+writes of every packet accepted before them, so the load needs no waits. The
+first load goes in this order.
+
+1. Write the extractor offsets. The seeds may keep their reset values.
+2. Write every word of the port ranges, both tries, both bucket tables, the
+   rule maps, the class maps and the deny mask (and the log tables in the
+   logging revision). Unused range and bucket entries are written with
+   valid 0.
+3. Write the control word with enable 1 and the required default verdict.
+
+With ``RANGE_ENTRIES`` at 48, a full load is 3,253 packets, or about 3.1 us
+back to back. After a later reset the SRAM tables, the ranges and the deny
+mask keep their content, but the offsets, any changed seeds and the control
+word must be written again. Pair updates and rehashing are described in
+Izola-ACL interface, Bucket tables and Ordering.
+
+The SRAM write enables are not blocked in test mode, and the flop tables sit
+in the scan chains. After a scan test, hold ``rst_n`` low and load every
+table again.
 
 Scan
 ----
 
-The block has 16 scan chains of about 600 flops each, from ``scan_in[i]`` to
-``scan_out[i]``. The chain lengths are fixed at scan insertion.
+Every flop is an ``SDFH`` scan flop, and chain i runs from ``scan_in[i]`` to
+``scan_out[i]``. The chains are stitched by location after placement, so
+their lengths and order belong to the netlist of each run. The SRAMs are not
+in the chains.
 
-==============  =============  ===========  ============
-Step            ``test_mode``  ``scan_en``  Clock
-==============  =============  ===========  ============
-functional      0              0            ``clk_core``
-shift           1              1            ``scan_clk``
-capture         1              0            ``scan_clk``
-==============  =============  ===========  ============
+=========  =====  ==================================  ======
+Chains     Flops  ``scan_out`` after a full load      Run
+=========  =====  ==================================  ======
+0 to 14    643    complement of what ``scan_in`` fed  run 7
+15         644    what ``scan_in`` fed                run 7
+=========  =====  ==================================  ======
 
-``scan_en`` is also the test enable of the block's clock gates, so all scan
-flops shift. Capture uses ``scan_clk`` as well, so the tests run at 100 MHz
-only. One chain load takes about 600 cycles, or 6 us. The SRAM macros are
-not in the chains. In functional use ``test_mode`` and ``scan_en`` are tied
-or driven low, and ``scan_out`` toggles with the functional flops that drive
-it.
+``SDFH`` has only a QN output, so every flop inverts the bit it passes on.
+With no inverter between flops, a chain of odd length hands out the
+complement of its input, and neighbouring flops hold opposite polarities.
+The pattern generator must take each flop's polarity from the delivered
+netlist. A full load takes as many ``scan_clk`` cycles as the longest chain
+has flops. The run 7 netlist shifts a random pattern through all 16 chains
+in simulation with no mismatch. The chains of the logging revision are not
+yet stitched in a routed run.
 
 Power
 -----
 
-The block has one supply domain with the pins ``VDD`` and ``VSS`` and no
-power gating. Its mesh is on M8 and M9, and the chip feeds each rail from
-bumps on a 50 um pitch, each a 16 um pad placed over the block's M9 straps.
-The block's static drop, measured from the pads, is limited to 2% of the
-supply on each rail. The chip's own drop adds to it and must be budgeted
-with it.
+The block has one supply domain, ``VDD`` and ``VSS``, with no power gating.
+The mesh is on M8 (horizontal) and M9 (vertical), which carry no signals. The
+M9 straps are 1.6 um wide on a 6.25 um pitch for each rail, VDD and VSS
+alternating, and they are the supply pins of the block (see Pins). The chip
+places its bumps straight over them, and every 16 um pad covers at least two
+straps of its rail.
 
-============  ================  ===========================
-Revision      Power (estimate)  Current at 0.7 V (estimate)
-============  ================  ===========================
-base          100 mW            143 mA
-rule logging  105 mW            150 mA
-============  ================  ===========================
+The IR figure assumes the bumps of each rail on a 50 um pitch, each a 16 um
+pad, with the VSS bumps offset from the VDD bumps by half a pitch in both
+directions and one VDD bump at the die centre. The analysis is static and
+holds the M9 straps under each pad at the supply. With another bump pitch or
+map the figure changes. The feed points can then be rewritten from the
+routed database with ``flow/scripts/bump_sources.py`` (``--pitch``,
+``--vdd-origin``) and the IR check run again.
 
-About 40 mW of the power is in the 14 macros (estimate). The densest region is the
-logic band along the south edge, at about 3.6 W/mm2 (estimate).
+====================================  ========  ================  ======
+Figure                                Limit     Measured          Run
+====================================  ========  ================  ======
+Power, workload, TT, base revision              86.8 mW           run 7
+of which the 14 SRAM macros                     43.3 mW           run 7
+Static IR drop, worse rail            2%        0.91%             run 7
+Power and IR drop, rule logging                 not yet measured
+====================================  ========  ================  ======
+
+The drop counts from the pads to the cells and is the share of the block.
+The chip budgets its own drop, from the supply through the package and the
+bumps, on top of it. The macro power is what the typical-only fakeram views
+state, raised to the 3.0 mW of the specification for each rule map, so the
+power and the IR drop are estimates. The activity comes from a simulation
+without cell delays and leaves out glitch power.
 
 Hand-off views
 --------------
 
-Both revisions are delivered. The rule-logging revision has the same
-outline, macro placement and pins as the base revision, so the chip can swap
-one for the other.
+``make views`` builds the views of every revision that has a routed
+database into ``build/views/<revision>/``, and ``make hand-off`` adds the
+port check, the pin comparison between the revisions and the pin table. At
+present only the base revision has views, built from the run 7 database.
 
-===========  ====================================================
-View         Content
-===========  ====================================================
-GDS          routed layout
-LEF          outline, signal and supply pins, obstructions
-Liberty      timing model of the routed block
-netlist      Verilog gate netlist with scan
-SPEF         parasitics of the routed block
-SDC          constraints of the ``func`` and ``shift`` modes
-===========  ====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 14 46
 
-The repository's Makefile builds all of these views for both revisions.
-Until the design signs off, the views come from the best routed database,
-and the README says so.
+   * - View
+     - Files
+     - Corners
+     - Rests on
+   * - Layout
+     - ``izola_acl.gds``
+     -
+     - The routed layout. The fakeram macros have no layout in the kit and
+       appear as black boxes.
+   * - Abstract
+     - ``izola_acl.lef``
+     -
+     - Outline, signal pins, the M9 straps as supply pins, every occupied
+       layer blocked.
+   * - Netlists
+     - ``izola_acl.v``, ``izola_acl_pg.v``
+     -
+     - Gates with the scan chains. The first has no supplies and no tap,
+       fill or decap cells, and the second has every cell with ``VDD`` and
+       ``VSS`` for LVS.
+   * - Parasitics
+     - ``izola_acl_ss_100c.spef``, ``izola_acl_ff_0c.spef``
+     - SS, FF
+     - One extraction with the single RC model of the kit, filed under both
+       corner names without scaling.
+   * - Timing models
+     - ``izola_acl_ss_100c.lib``, ``izola_acl_ff_0c.lib``
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+     - The routed block with that SPEF. Both clocks in one cell, the
+       block's insertion delay in every arc, no OCV derates and no clock
+       uncertainty. Setup and hold are scalar for an ideal input edge.
+   * - Constraints
+     - ``izola_acl_func_<corner>.sdc``, ``izola_acl_shift_<corner>.sdc``
+     - SS, FF
+     - The constraints of each mode, with the budgets restated against
+       the clock at each pin (see Port budgets).
+   * - Model check
+     - ``model_check.txt``
+     - SS, FF
+     - Model arcs against the timing of the routed block.
 
-Loading the tables
-------------------
+The views have no typical corner. The SRAM timing in every view rests on
+the typical-only fakeram views, and the constraints derate the SRAM delays
+by 10% in place of the 5% used elsewhere, so every figure through an SRAM
+is an estimate. The clock pins of the models also carry
+``min_clock_tree_path`` and ``max_clock_tree_path``. OpenSTA takes those
+off the arcs while the clock of the chip is ideal and leaves the arcs alone
+once it is propagated.
 
-Software drives the block with configuration packets in the header stream
-(Izola-ACL interface, The engine field). Each packet takes one cycle,
-writes or reads one word, and comes back on the east edge with the previous
-content of that word in bits 255:0. The egress must pass these packets to
-software or drop them. Since a packet sees the writes of all packets
-accepted before it and none after it, software needs no waits between steps.
+The model check compares every port arc of the models with the routed block
+in the conditions of the model, and again with the OCV derates of the
+functional constraints applied to the block.
 
-The first load after power-up goes in this order.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 24 18 20 10
 
-1. Hold ``rst_n`` low for at least one edge. Lookups are now disabled and
-   every verdict is deny.
-2. Write the extractor offsets (table 1) and the hash seeds (table 2). The
-   seeds may stay at their reset values.
-3. Write every word of the port ranges, both tries, both bucket tables, the
-   rule maps, the class maps and the deny mask. Unused range entries and
-   bucket entries are written with valid 0, because the tables hold
-   unknown values until written.
-4. Write the control word with enable 1 and the required default verdict.
+   * - Corner
+     - Largest difference from the block
+     - Arc
+     - Largest difference from the derated block
+     - Arc
+     - Run
+   * - SS
+     - 10.4 ps
+     - ``clk_core`` to ``hdr_out_valid``
+     - 30.2 ps
+     - hold of ``hdr_in_valid``
+     - run 7
+   * - FF
+     - 4.8 ps
+     - ``clk_core`` to ``hdr_out_valid``
+     - 17.2 ps
+     - hold of ``hdr_in_valid``
+     - run 7
 
-With ``RANGE_ENTRIES`` at 48, a full load is 48 range words, 2,048 trie
-words, 512 bucket words, 512 rule map words, 128 class map words and
-2 deny mask words, plus the three single words. That is 3,253 packets,
-about 3.1 us if sent back to back.
+Against the block, setup and hold agree exactly and the clock-to-output
+arcs of the model are later. Against the derated block the model asks for
+less setup and hold and gives its outputs earlier. The chip must cover that
+difference with its own derates or with margin at the boundary.
 
-After a later reset the SRAM tables, the ranges and the deny mask keep
-their content, but the offsets and the control word must be written again
-before lookups are enabled. Seeds that software had changed must be written
-again too, or the buckets no longer match.
+Pins
+----
 
-**Adding a pair.** Software keeps a copy of both bucket tables and places a
-new pair with the two hash choices, moving entries between their two
-buckets as needed. A moved entry is written into its new word before its
-old word is overwritten, so the pair stays visible to lookups throughout.
-A bucket write replaces both entries of the word. Software can rely on
-placing up to 768 pairs in this way, rehashing when an insert fails
-(Izola-ACL interface, Bucket tables). An insert can also fail below 768
-pairs, and a rehash then places the set.
+The table below is generated from the LEF abstract of the views, so it
+follows the run 7 outline. Pin and strap positions will move with the
+frozen outline (see Known limits).
 
-**Rehash.** When an insert fails:
+.. include:: pins.rst
+   :start-line: 4
 
-1. Pick two new seeds, non-zero and different, and place all pairs under
-   them in the software copy. Pick again if that fails.
-2. If the default verdict is permit, write the control word with
-   ``default_deny`` set.
-3. Write the new seeds.
-4. Write all 512 bucket words, including the empty ones.
-5. Write the control word back to its normal value.
+Known limits
+------------
 
-A lookup accepted between the seed write and the last bucket write either
-finds its own pair or misses and takes the default verdict, because each
-entry holds the full key. It never takes another pair's rules. Step 2 makes such misses deny. The whole
-rehash is 515 packets, about 0.5 us back to back.
+The block is not yet signed off. Of the misses in run 7, these touch the
+boundary or the speed of the block.
+
+===================================  ====================================  ======
+Limit                                Figure                                Run
+===================================  ====================================  ======
+Setup at SS, func                    -94.1 ps at 130 SRAM write-data pins  run 7
+Hold at FF, func                     -0.24 ps from ``scan_in[11]``         run 7
+Port-register skew at SS             62.7 ps against 47.05 ps              run 7
+``scan_out`` ports with no buffer    7                                     run 7
+===================================  ====================================  ======
+
+The port-register skew is the largest distance of a port register's clock
+from the mean arrival that the budgets count from. The full list of open
+items is in Izola-ACL 1.0 release notes, Open items.
+
+* The views and the pin table come from run 7, whose outline is smaller than
+  the frozen die of 266.652 by 166.32 um (Izola-ACL specification,
+  Floorplan). The pins, the straps and every timing figure will change with
+  the first run in the frozen outline.
+* The rule-logging revision has no routed run. Its views, power, IR drop,
+  timing and chain lengths are not yet measured.
+* The SRAM views are typical only, and the macros have no layout. Timing
+  through the SRAMs at SS and FF, the macro power and the IR drop are
+  estimates.
+* The views have one RC model for both corners, and timing models without
+  OCV derates or clock uncertainty (see Hand-off views).
+* The IR drop rests on an assumed bump map (see Power). Dynamic drop is not
+  measured.
+* Scan tests run at 100 MHz only, and the SRAMs have no test of their own.

@@ -18,16 +18,25 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 6    2026-12-22  9e5cf8f  global route      n/a       n/a     n/a     stopped   n/a    n/a       `first route`_ (stopped)
 7    2026-12-22  9e5cf8f  GDS               -94.1     -3163   +0.4    0         0      9,305     `first route`_
 8    2026-12-22  117493e  detailed place    -84.9     -5300   n/a       n/a       n/a    8,576     `logging revision placed`_
+9    2026-12-22  ce1cb42  global place      n/a       n/a     n/a     n/a       n/a    n/a       `closure`_ (failed)
+10   2026-12-22  ce1cb42  detailed place    n/a       n/a     n/a     n/a       n/a    7,738     `closure`_
+11   2026-12-22  ce1cb42  clock tree        +36.6     0       +10.5   n/a       n/a    n/a       `closure`_ (stopped)
+12   2026-12-22  ce1cb42  clock tree        +36.5     0       +12.8   n/a       n/a    n/a       `closure`_ (stopped)
+13   2026-12-22  ac42854  global route      +5.6      0       +15.0   0         n/a    8,741     `closure`_
 ===  ==========  =======  ================  ========  ======  ======  ========  =====  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
 is from a trial global route (``-allow_congestion``) on the placed
 database. Runs 4 and 5 are the base and the rule-logging revision at
 ``RANGE_ENTRIES`` 48, in the same outline; their area counts taps. Run 8
-places the logging revision in the outline proposed for RTL freeze. n/a
+places the logging revision in the outline proposed for RTL freeze. Runs 9
+to 13 are the base revision in the frozen outline, in the working checkout,
+with slack from the flow's own estimate after the stage's repair; runs 9 to
+12 had uncommitted changes on top of ce1cb42 that landed in ac42854. n/a
 marks a figure that the stage does not give.
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
 .. _logging revision placed: logging_placement.rst
 .. _first route: first_route.rst
+.. _closure: closure.rst
