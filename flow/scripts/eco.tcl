@@ -40,6 +40,18 @@ if { $setup >= $setup_margin && $hold >= $hold_margin } {
 # cts_post.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# The fill step's environment holds no FILL_CELLS, so the fillers put back are those taken out.
+set filler_masters {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] eq "CORE_SPACER" } {
+    lappend filler_masters [[$inst getMaster] getName]
+  }
+}
+set filler_masters [lsort -unique $filler_masters]
+if { $filler_masters eq {} } {
+  utl::error FLW 893 "No filler cells in the routed design."
+}
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -83,7 +95,7 @@ if { ![design_is_routed] } {
   utl::error FLW 892 "The ECO left nets unrouted."
 }
 
-filler_placement $::env(FILL_CELLS)
+filler_placement $filler_masters
 global_connect
 check_placement
 
