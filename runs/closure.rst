@@ -111,3 +111,29 @@ million violations in its first pass and stopped on signal 11 after 25
 minutes. The ECO therefore removes every signal wire and routes the design
 again along its guides. That second trial was stopped halfway through its
 first pass (25,029 violations) to free the cores for the clean run below.
+
+Clean make signoff (runs 14 and 15)
+-----------------------------------
+
+``make signoff`` ran from a fresh clone of ac42854 with an empty build
+folder, both revisions side by side. The first pass stopped in the ECO at
+``filler_placement`` (the fill step's environment has no ``FILL_CELLS``);
+after that fix (373462d) the same checkout resumed at the finish stage. The
+base revision routed in 33.6 minutes with 0 router violations; its
+extraction in the ECO read setup +16.6 ps and hold -3.5 ps, and the ECO
+inserted 35 hold buffers and routed again. The logging revision read +48.7
+and +1.0 ps and took 5 hold buffers.
+
+Sign-off then gave setup +37.0 ps at SS and hold +10.5 ps at FF for the
+base revision (+47.0 and +6.9 ps for logging), but failed most other checks
+for one cause: each SRAM clock-path buffer and port-delay buffer was created
+with a net of its own instance name, so the netlist declares
+``sram_clock_path_42`` twice and no simulator or LVS reads it::
+
+    6_final.v:210349: error: 'sram_clock_path_42' has already been declared in this scope.
+
+The net names were changed in ``cts_post.tcl`` afterwards and have not been
+rerun. The sign-off router check also reads 34,394 violations (corner
+spacing on M2 to M6) on the ECO's re-routed layout while the router
+reported none; that cause was not found. Utilization reads 41.3% (base)
+and 43.8% (logging) in the frozen outline, both under their targets.

@@ -23,6 +23,8 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 11   2026-12-22  ce1cb42  clock tree        +36.6     0       +10.5   n/a       n/a    n/a       `closure`_ (stopped)
 12   2026-12-22  ce1cb42  clock tree        +36.5     0       +12.8   n/a       n/a    n/a       `closure`_ (stopped)
 13   2026-12-22  ac42854  global route      +5.6      0       +15.0   0         n/a    8,741     `closure`_
+14   2026-12-22  373462d  GDS, sign-off     +37.0     0       +10.5   0         34,394 8,744     `closure`_ (base)
+15   2026-12-22  373462d  GDS, sign-off     +47.0     0       +6.9    0         34,953 9,276     `closure`_ (logging)
 ===  ==========  =======  ================  ========  ======  ======  ========  =====  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow

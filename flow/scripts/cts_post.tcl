@@ -344,7 +344,7 @@ proc izola_extend_clock { inst_name pin_name x y } {
   set pin [[$block findInst $inst_name] findITerm $pin_name]
   set upstream [$pin getNet]
   set buffer [odb::dbInst_create $block $::izola_path_master "sram_clock_path_$::izola_path_index"]
-  set net [odb::dbNet_create $block "sram_clock_path_$::izola_path_index"]
+  set net [odb::dbNet_create $block "sram_clock_path_net_$::izola_path_index"]
   incr ::izola_path_index
   $net setSigType CLOCK
   [$buffer findITerm A] connect $upstream
@@ -578,7 +578,7 @@ proc izola_group_of { register } {
 proc izola_delay_buffer { upstream x y } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $::izola_path_master "port_clock_delay_$::izola_path_index"]
-  set net [odb::dbNet_create $block "port_clock_delay_$::izola_path_index"]
+  set net [odb::dbNet_create $block "port_clock_delay_net_$::izola_path_index"]
   incr ::izola_path_index
   $net setSigType CLOCK
   [$buffer findITerm A] connect $upstream

@@ -15,14 +15,16 @@ revision (`IZOLA_RULE_LOG`).
 
 The picture is drawn from run 7's GDS by `flow/scripts/layout_picture.py`.
 
-**Status: not signed off.** The base revision is routed to GDS on the
-designed floorplan, and its first whole sign-off run (run 7 in
-`runs/index.rst`, commit 9e5cf8f) passes the bench, coverage, mutants, gate
-simulation, equivalence, crossings, placement, routing, power, IR drop, DRC
-and LVS, and misses setup by 94.1 ps at SS, hold by 0.24 ps on one scan
-input, clock slew, port skew and pin slew. Every miss is listed with its
-figure in `signoff/pending`. The rule-logging revision is built, tested on
-RTL and placed in the same outline, not yet routed.
+**Status: not signed off.** Both revisions are routed to GDS in the frozen
+outline (die 266.652 x 166.32 um) by one `make signoff` from a clean
+checkout (runs 14 and 15, commit 373462d). Setup and hold meet at sign-off
+(base +37.0 ps at SS, +10.5 ps at FF), but the netlist of that run does not
+compile (a buffer and its net shared a name, fixed afterwards and not
+rerun), so gate simulation, equivalence, LVS, power and IR failed with it,
+and the sign-off router check reads 34,394 violations on the ECO's layout.
+The pins of both revisions are identical by the project's comparison.
+Every open item is listed with its figure in `signoff/pending`. The table
+below is still that of run 7 unless a row names run 14.
 
 ## Targets and results
 
@@ -31,13 +33,13 @@ Sign-off figures are from `signoff run signoff/izola_acl.toml`.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | -94.1 ps, 130 of 22,997 endpoints (trie write-data pins) | run 7, 9e5cf8f |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +37.0 ps (59 SRAM clock-path nets unextracted) | run 14, 373462d |
 | Hold at SS and FF | slack >= 0 | +3.4 ps SS, -0.24 ps FF (one scan input) | run 7, 9e5cf8f |
 | Shift mode, 100 MHz | slack >= 0 | setup +8,331 ps, hold +1.0 ps at FF | run 7, 9e5cf8f |
 | Throughput | 1,060 M lookups/s | 1,000 lookups per 1,000 cycles, 1,062.7 M/s | bench `workload`, 9e5cf8f |
 | Latency | at most 14 cycles, equal for every slot | 12 cycles in every run | bench, 9e5cf8f |
 | Cells | about 50,000 | 49,536 at synthesis (RANGE_ENTRIES 48) | run 7, 9e5cf8f |
-| Utilization (cells over core less macros) | 44% | 47.5% routed; 44.0% in the proposed outline | run 7, 9e5cf8f |
+| Utilization (cells over core less macros) | 44% | 41.3% in the frozen outline | run 14, 373462d |
 | SLVT share | at most 32% of instances | 9.7% routed | run 7, 9e5cf8f |
 | Static IR drop | 2% per rail | 0.91% (bumps on a 50 um pitch) | run 7, 9e5cf8f |
 | Power, workload | about 100 mW (estimate) | 86.8 mW, of which macros 43.3 mW | run 7, 9e5cf8f |
