@@ -99,6 +99,8 @@ filler_placement $filler_masters
 global_connect
 check_placement
 
+# extract_parasitics drops the router's patches from the database (the sign-off command's
+# routing notes), so the database is written first and the extraction after it only reports.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 izola_extract 6_1_eco_after
 izola_slack "After the ECO"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
