@@ -546,7 +546,47 @@ proc izola_port_registers { } {
       dict set registers [$inst getName] $inst
     }
   }
+  # rst_n and hdr_in_valid reach their registers through logic (the reset sampling register,
+  # and the input valid register behind an AND gate). The sign-off command counts every
+  # register on a port path, so these join the balance too.
+  foreach name {rst_n hdr_in_valid} {
+    foreach inst [izola_logic_fanout_registers [[[ord::get_db_block] findBTerm $name] getNet] 4] {
+      dict set registers [$inst getName] $inst
+    }
+  }
   return [dict values $registers]
+}
+
+# Registers whose D pin a net reaches through at most `depth` combinational cells
+proc izola_logic_fanout_registers { net depth } {
+  set found {}
+  set level [list $net]
+  for { set step 0 } { $step <= $depth && $level ne {} } { incr step } {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set name [$master getName]
+        if { [string match "SDFH*" $name] } {
+          if { [[$iterm getMTerm] getName] eq "D" } {
+            lappend found $inst
+          }
+        } elseif { [$master isCore] && ![string match "ICG*" $name] } {
+          foreach output [$inst getITerms] {
+            if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  return [lsort -unique $found]
 }
 
 # A register's group: the first clock gate above it, delayed at its clock input, or else the

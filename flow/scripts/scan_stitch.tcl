@@ -109,10 +109,100 @@ proc serpentine { x y stripe } {
   return [list $band [expr {$band % 2 ? -$x : $x}]]
 }
 
+# Header registers at the chain ends
+#
+# In func mode scan_in[i] is timed to the first flop of chain i and scan_out[i] from its last
+# (the architecture's scan plan: scan_out is driven by a functional flop in func), so the
+# sign-off command counts both among the registers on port paths, whose clock arrivals must
+# lie near their mean. Run 14 had 32 such flops wherever the serpentine cut the chains, three
+# of them more than 47 ps from the mean at SS. Each chain therefore starts at a header input
+# register and ends at a header output register, which the clock tree step balances with the
+# rest of the header's registers. The ends are taken nearest the chain's ports.
+proc header_registers { pattern direction } {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { ![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL" } {
+      continue
+    }
+    set pending [list [$bterm getNet]]
+    set seen [dict create]
+    while { $pending ne {} } {
+      set pending [lassign $pending net]
+      if { [dict exists $seen [$net getId]] } {
+        continue
+      }
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { $direction eq "in" && [$iterm isInputSignal] } {
+          if { [regexp {^(BUF|INV|HB)} $master] } {
+            lappend pending [[$inst findITerm Y] getNet]
+          } elseif { [string match "SDFH*" $master] && [[$iterm getMTerm] getName] eq "D" } {
+            dict set found [$inst getName] $inst
+          }
+        } elseif { $direction eq "out" && [$iterm isOutputSignal] } {
+          if { [regexp {^(BUF|INV|HB)} $master] } {
+            lappend pending [[$inst findITerm A] getNet]
+          } elseif { [string match "SDFH*" $master] } {
+            dict set found [$inst getName] $inst
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# The free register nearest the port, removed from the list in the caller's variable
+proc nearest_register { port_name candidates_var } {
+  upvar $candidates_var candidates
+  set box [[[ord::get_db_block] findBTerm $port_name] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach inst $candidates {
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if { $best < 0 || $distance < $best_distance } {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  if { $best < 0 } {
+    utl::error FLW 857 "No header register left for $port_name."
+  }
+  set inst [lindex $candidates $best]
+  set candidates [lreplace $candidates $best $best]
+  return $inst
+}
+
+set chains [llength [get_ports scan_in*]]
+set input_registers [header_registers {hdr_in_data*} in]
+set output_registers [header_registers {hdr_out_data*} out]
+if { [llength $input_registers] < $chains || [llength $output_registers] < $chains } {
+  utl::error FLW 858 "[llength $input_registers] input and [llength $output_registers] output\
+    header registers found for $chains chains."
+}
+set heads {}
+set tails {}
+set ends [dict create]
+for { set chain 0 } { $chain < $chains } { incr chain } {
+  set head [nearest_register "scan_in\[$chain\]" input_registers]
+  set tail [nearest_register "scan_out\[$chain\]" output_registers]
+  lappend heads $head
+  lappend tails $tail
+  dict set ends [$head getName] 1
+  dict set ends [$tail getName] 1
+}
+
 # Flops by clock net, the net of their gate or the ungated clock
 set groups [dict create]
 foreach inst [$block getInsts] {
-  if { [string match "SDFH*" [[$inst getMaster] getName]] } {
+  if { [string match "SDFH*" [[$inst getMaster] getName]] && ![dict exists $ends [$inst getName]] } {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -144,21 +234,25 @@ foreach entry $ranked {
   lappend flops {*}$members
 }
 
-set chains [llength [get_ports scan_in*]]
 set count [llength $flops]
 set loose {}
+set net_index 0
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
   set previous [port_net "scan_in\[$chain\]" in]
+  set members [list [lindex $heads $chain]]
   for { set index $first } { $index <= $last } { incr index } {
-    set inst [lindex $flops $index 2]
+    lappend members [lindex $flops $index 2]
+  }
+  lappend members [lindex $tails $chain]
+  foreach inst $members {
     set scan_in [$inst findITerm SI]
     $scan_in disconnect
     $scan_in connect $previous
     set scan_out [$inst findITerm QN]
     if { [$scan_out getNet] eq "NULL" } {
-      $scan_out connect [odb::dbNet_create $block "scan_chain_${chain}_$index"]
+      $scan_out connect [odb::dbNet_create $block "scan_chain_${chain}_[incr net_index]"]
     }
     set previous [$scan_out getNet]
   }
@@ -176,7 +270,8 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     }
     odb::dbInst_destroy $inst
   }
-  utl::info FLW 851 "Chain $chain: [expr {$last - $first + 1}] flops."
+  utl::info FLW 851 "Chain $chain: [llength $members] flops, from [[lindex $members 0] getName]\
+    to [[lindex $members end] getName]."
 }
 
 # Tie cells left driving nothing, and the nets they leave behind
@@ -201,4 +296,4 @@ foreach net [lsort -unique $loose] {
     odb::dbNet_destroy $net
   }
 }
-utl::info FLW 852 "Stitched $count flops into $chains chains, removed [llength $idle_ties] tie cells."
+utl::info FLW 852 "Stitched [expr {$count + 2 * $chains}] flops into $chains chains, removed [llength $idle_ties] tie cells."
