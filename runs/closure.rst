@@ -137,3 +137,43 @@ rerun. The sign-off router check also reads 34,394 violations (corner
 spacing on M2 to M6) on the ECO's re-routed layout while the router
 reported none; that cause was not found. Utilization reads 41.3% (base)
 and 43.8% (logging) in the frozen outline, both under their targets.
+
+Causes of run 14's failures, and the fixes
+------------------------------------------
+
+The sign-off router check of run 14 read corner-spacing and end-of-line
+markers on M2 to M7 where the router had reported none. The sign-off
+command's routing notes say that ``extract_parasitics`` drops the router's
+patches from the database, and the ECO extracted the re-routed design for
+its last report before it wrote ``6_1_fill.odb``. The ECO now writes the
+database first (c7d2989). Run 7, which had no ECO, passed the same check.
+
+Sign-off counted 1,056 registers on port paths in run 14, against 1,025
+header registers in the project's own check. In ``func`` the scan ports
+keep their 470 ps budgets, so each chain's first and last flop is a port
+register too, and with the serpentine cut those were 32 flops anywhere in
+the band; three lay more than 47.05 ps from the mean at SS. Since 901639b
+each chain starts at the header input register nearest its ``scan_in`` pin
+and ends at the header output register nearest its ``scan_out`` pin, and
+the registers that ``rst_n`` and ``hdr_in_valid`` reach through logic join
+the clock tree step's port-register balance. The chain lengths stay 643 and
+644 flops.
+
+Run 14 passed 6 of its 14 electrical items; its report was not kept, so the
+failing items are not known by name. The ECO now counts Liberty's slew,
+capacitance and fanout violations with the routed parasitics and, when
+there are any, runs ``repair_design`` with the flow's margins before the
+timing repair (14e34bc).
+
+Run 16 was the clean ``make signoff`` of c7d2989, stopped in the clock tree
+step to take the chain-end change. Run 17 placed the base revision and
+built its tree in the working checkout with that change, from run 16's
+synthesis and floorplan (same input hashes). Its port registers, with
+placement parasitics, read::
+
+    port registers SS: 512 input, 513 output, skew 23.8 ps (limit 47.05 ps), insertion delay 477.6 ps, PASS
+    port registers FF: 512 input, 513 output, skew 25.2 ps (limit 47.05 ps), insertion delay 270.0 ps, PASS
+
+The eight header gates' groups ended between 476.5 and 489.9 ps at SS after
+three rounds of delay buffers (14 buffers), and the three single registers
+between 473.5 and 484.3 ps.

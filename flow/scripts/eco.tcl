@@ -29,12 +29,12 @@ proc izola_slack { title } {
   return [list $setup $hold]
 }
 
-# Slew, capacitance and fanout against Liberty's limits, as sign-off's electrical check reads
-# them (run 14 passed 6 of its 14 electrical items on the routed design)
+# Slew and capacitance against Liberty's limits, as sign-off's electrical check reads them
+# (run 14 passed 6 of its 14 electrical items on the routed design). The kit's Liberty sets no
+# fanout limit, and sta::max_fanout_violation_count stopped on signal 11 without one (run 18).
 proc izola_drv { title } {
-  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
-    [sta::max_fanout_violation_count]]
-  utl::report [format "%s: %d slew, %d capacitance and %d fanout violations" $title {*}$counts]
+  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  utl::report [format "%s: %d slew and %d capacitance violations" $title {*}$counts]
   return [tcl::mathop::+ {*}$counts]
 }
 
