@@ -3,6 +3,77 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Leaf buffers beside their registers
+#
+# The tree builder leaves the leaf buffers of a gated subtree near the subtree's branch
+# points. In run 18 a stage 6 slice's leaf buffer stood in the rule-map channel, 68 um from
+# the centre of its 15 registers in the band, and the clock slew at those registers was
+# 84.2 ps at TT against the sign-off limit of 60 ps (56 pins over, all on such leaves). Every
+# buffer that drives only register clock pins moves to the centre of its registers when it
+# lies more than 20 um from it; the longer wire then falls on the branch net above it, whose
+# loads are buffer inputs. The legalizer then finds each a site nearby.
+proc izola_drives_nothing { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"
+      && [llength [[$iterm getNet] getITerms]] > 1 } {
+      return 0
+    }
+  }
+  return 1
+}
+
+set leaf_moves 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![regexp {^(BUF|INV)} [$master getName]] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
+    continue
+  }
+  set registers 0
+  set others 0
+  set dummies {}
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm [[$output getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set sink [$iterm getInst]
+    if { [string match "SDFH*" [[$sink getMaster] getName]] } {
+      incr registers
+      set box [$sink getBBox]
+      set x_sum [expr {$x_sum + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y_sum [expr {$y_sum + ([$box yMin] + [$box yMax]) / 2.0}]
+    } elseif { [izola_drives_nothing $sink] } {
+      # the tree builder's dummy loads, which go with their buffer
+      lappend dummies $sink
+    } else {
+      incr others
+    }
+  }
+  if { $registers == 0 || $others > 0 } {
+    continue
+  }
+  set x [expr {$x_sum / $registers}]
+  set y [expr {$y_sum / $registers}]
+  set box [$inst getBBox]
+  set distance [expr {(abs(($x - ([$box xMin] + [$box xMax]) / 2.0))
+    + abs(($y - ([$box yMin] + [$box yMax]) / 2.0))) / $dbu}]
+  if { $distance > 20.0 } {
+    foreach cell [concat [list $inst] $dummies] {
+      $cell setLocation [expr {round($x - [[$cell getMaster] getWidth] / 2.0)}] \
+        [expr {round($y - [[$cell getMaster] getHeight] / 2.0)}]
+      $cell setPlacementStatus PLACED
+    }
+    incr leaf_moves
+  }
+}
+utl::info FLW 880 "$leaf_moves leaf buffers moved to the centre of their registers."
+detailed_placement
+
 # Leaf nets of the register tree
 #
 # From the net that the SRAMs were on, the tree's buffers are followed down to the nets that
