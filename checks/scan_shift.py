@@ -35,7 +35,8 @@ class Connections:
                 self.flops.append(instance.name)
                 self.load(instance, "SI", ("flop", instance.name))
                 self.outputs[instance.name] = self.pin_net(instance, "QN")
-            elif master.startswith(("BUF", "INV")):
+            elif master.startswith(("BUF", "INV", "HB")):
+                # HB*xp67 are the kit's delay cells, which hold repair puts on scan paths
                 output = self.pin_net(instance, "Y")
                 if output is not None:
                     self.load(instance, "A", ("inverter" if master.startswith("INV") else "buffer", output))

@@ -11,8 +11,11 @@ the middle of the south edge, and the north edge, lined by the SRAM macros,
 has no pins. The behaviour at the ports is defined in Izola-ACL interface and
 the internals in Izola-ACL specification.
 
-Every measured figure names its run, as numbered in Izola-ACL runs. Most
-come from run 7, the first routed base revision (commit 9e5cf8f).
+Every measured figure names its run, as numbered in Izola-ACL runs. Runs 18
+(base) and 19 (rule logging) are the latest routed runs, in the frozen
+outline (commit d81131c). The port budget figures below still come from run
+7, the first routed base revision (commit 9e5cf8f), in a smaller outline,
+and have not been taken again.
 
 Revisions
 ---------
@@ -205,8 +208,8 @@ in the chains.
 =========  =====  ==================================  ======
 Chains     Flops  ``scan_out`` after a full load      Run
 =========  =====  ==================================  ======
-0 to 14    643    complement of what ``scan_in`` fed  run 7
-15         644    what ``scan_in`` fed                run 7
+0 to 14    643    complement of what ``scan_in`` fed  run 18
+15         644    what ``scan_in`` fed                run 18
 =========  =====  ==================================  ======
 
 ``SDFH`` has only a QN output, so every flop inverts the bit it passes on.
@@ -214,9 +217,10 @@ With no inverter between flops, a chain of odd length hands out the
 complement of its input, and neighbouring flops hold opposite polarities.
 The pattern generator must take each flop's polarity from the delivered
 netlist. A full load takes as many ``scan_clk`` cycles as the longest chain
-has flops. The run 7 netlist shifts a random pattern through all 16 chains
-in simulation with no mismatch. The chains of the logging revision are not
-yet stitched in a routed run.
+has flops. Each chain starts at a header input register and ends at a header
+output register. The netlists of runs 18 and 19 shift a random pattern
+through all 16 chains in simulation with no mismatch; the logging revision's
+chains hold 685 and 686 flops.
 
 Power
 -----
@@ -239,10 +243,11 @@ routed database with ``flow/scripts/bump_sources.py`` (``--pitch``,
 ====================================  ========  ================  ======
 Figure                                Limit     Measured          Run
 ====================================  ========  ================  ======
-Power, workload, TT, base revision              86.8 mW           run 7
-of which the 14 SRAM macros                     43.3 mW           run 7
-Static IR drop, worse rail            2%        0.91%             run 7
-Power and IR drop, rule logging                 not yet measured
+Power, workload, TT, base revision              81.1 mW           run 18
+of which the 14 SRAM macros                     43.2 mW           run 18
+Static IR drop, worse rail            2%        0.90%             run 18
+Power, workload, rule logging                   81.8 mW           run 19
+Static IR drop, rule logging          2%        0.61%             run 19
 ====================================  ========  ================  ======
 
 The drop counts from the pads to the cells and is the share of the block.
@@ -257,8 +262,9 @@ Hand-off views
 
 ``make views`` builds the views of every revision that has a routed
 database into ``build/views/<revision>/``, and ``make hand-off`` adds the
-port check, the pin comparison between the revisions and the pin table. At
-present only the base revision has views, built from the run 7 database.
+port check, the pin comparison between the revisions and the pin table. The
+views of both revisions were built from the databases of runs 18 and 19;
+their ports agree in every view and their 1,065 pins are alike.
 
 .. list-table::
    :header-rows: 1
@@ -328,17 +334,17 @@ functional constraints applied to the block.
      - Arc
      - Run
    * - SS
-     - 10.4 ps
-     - ``clk_core`` to ``hdr_out_valid``
-     - 30.2 ps
-     - hold of ``hdr_in_valid``
-     - run 7
+     - 3.2 ps
+     - ``clk_core`` to ``hdr_out_data``
+     - 40.6 ps
+     - setup of ``hdr_in_valid``
+     - run 18
    * - FF
-     - 4.8 ps
-     - ``clk_core`` to ``hdr_out_valid``
-     - 17.2 ps
-     - hold of ``hdr_in_valid``
-     - run 7
+     - 1.6 ps
+     - ``clk_core`` to ``hdr_out_data``
+     - 22.3 ps
+     - see ``model_check.txt``
+     - run 18
 
 Against the block, setup and hold agree exactly and the clock-to-output
 arcs of the model are later. Against the derated block the model asks for
@@ -348,9 +354,8 @@ difference with its own derates or with margin at the boundary.
 Pins
 ----
 
-The table below is generated from the LEF abstract of the views, so it
-follows the run 7 outline. Pin and strap positions will move with the
-frozen outline (see Known limits).
+The table below is generated from the LEF abstract of the views of run 18,
+in the frozen outline.
 
 .. include:: pins.rst
    :start-line: 4
@@ -358,28 +363,22 @@ frozen outline (see Known limits).
 Known limits
 ------------
 
-The block is not yet signed off. Of the misses in run 7, these touch the
-boundary or the speed of the block.
+The block is not yet signed off. Of the misses in runs 18 and 19, these
+touch the boundary or the speed of the block.
 
 ===================================  ====================================  ======
 Limit                                Figure                                Run
 ===================================  ====================================  ======
-Setup at SS, func                    -94.1 ps at 130 SRAM write-data pins  run 7
-Hold at FF, func                     -0.24 ps from ``scan_in[11]``         run 7
-Port-register skew at SS             62.7 ps against 47.05 ps              run 7
-``scan_out`` ports with no buffer    7                                     run 7
+Clock-pin slew at TT, base           85.2 ps at 45 pins against 60 ps      run 18
+Clock-pin slew at TT, rule logging   96.4 ps at 124 pins against 60 ps     run 19
+Slew at FF, base                     322.5 ps at 22 pins against 320 ps    run 18
 ===================================  ====================================  ======
 
-The port-register skew is the largest distance of a port register's clock
-from the mean arrival that the budgets count from. The full list of open
-items is in Izola-ACL 1.0 release notes, Open items.
+Setup, hold and port skew pass sign-off in both revisions. The full list of
+open items is in Izola-ACL 1.0 release notes, Open items.
 
-* The views and the pin table come from run 7, whose outline is smaller than
-  the frozen die of 266.652 by 166.32 um (Izola-ACL specification,
-  Floorplan). The pins, the straps and every timing figure will change with
-  the first run in the frozen outline.
-* The rule-logging revision has no routed run. Its views, power, IR drop,
-  timing and chain lengths are not yet measured.
+* The port budget figures in Ports are run 7's and were not taken again in
+  the frozen outline.
 * The SRAM views are typical only, and the macros have no layout. Timing
   through the SRAMs at SS and FF, the macro power and the IR drop are
   estimates.

@@ -59,26 +59,24 @@ Runs
 ----
 
 The release rests on one whole sign-off run of each revision at the release
-commit.
+commit. The latest are runs 18 and 19, one ``make signoff`` in a clean
+clone; neither signed off, so these notes stay a draft and release 1.0 is
+not made.
 
-================================  ===========  ===========  ===========
+================================  ===========  ===========  ===========================
 Revision                          Commit       Run          Verdict
-================================  ===========  ===========  ===========
-base (``izola_acl``)              not yet run  not yet run  not yet run
-rule logging (``izola_acl_log``)  not yet run  not yet run  not yet run
-================================  ===========  ===========  ===========
+================================  ===========  ===========  ===========================
+base (``izola_acl``)              d81131c      18           SIGNOFF FAIL (26 passed)
+rule logging (``izola_acl_log``)  d81131c      19           SIGNOFF OPEN (27 passed)
+================================  ===========  ===========  ===========================
 
-The latest whole sign-off run is run 7 of the base revision (commit
-9e5cf8f), which did not sign off. It was routed before the outline was
-frozen, so the release cannot rest on it.
+``signoff run --release`` has not been run: with open items it cannot pass.
 
 Open items
 ----------
 
 The open items of the release are the rows of ``signoff/pending`` in the
-release commit. The file now holds the rows below, all from run 7 of the
-base revision. The rule-logging revision has no routed run yet, so it has
-no rows.
+release commit. After runs 18 and 19 they are:
 
 .. list-table::
    :header-rows: 1
@@ -86,29 +84,19 @@ no rows.
 
    * - Row
      - Figure
-   * - ``izola_acl:slack:setup/func/SS``
-     - -94.1 ps at 130 of 22,997 endpoints, all trie SRAM write-data pins.
-       The write-data gates are undersized and far from their macros, and
-       the SRAM clock is 107 ps ahead of the gated stage registers.
-   * - ``izola_acl:slack:hold/func/FF``
-     - -0.24 ps at one endpoint, ``scan_in[11]`` to an SI pin of the input
-       register.
-   * - ``izola_acl:clocks:port_skew/func/SS/clk_core``
-     - 62.7 ps against 47.05 ps, with 36 of 1,053 port registers off the
-       mean arrival.
    * - ``izola_acl:clocks:slew/*/TT``
-     - 238 ps against 60 ps at 121 of 10,289 clock pins, behind one clock
-       gate of stage 6.
-   * - ``izola_acl:electrical:slew/*``
-     - 445 pins over the 320 ps Liberty limit at SS, the worst at 445 ps.
-   * - ``izola_acl:electrical:capacitance/*``
-     - One pin at 23.9 fF against 23.04 fF.
-   * - ``izola_acl:electrical:port_buffers``
-     - 7 ``scan_out`` ports driven by the last flop of their chain with no
-       buffer.
+     - 85.2 ps against 60 ps at 45 of 10,289 clock pins, on leaf buffers
+       of gated subtrees that the tree builder left up to 68 um from their
+       registers. The clock tree step moves them since 5246c8c; not yet
+       routed.
+   * - ``izola_acl_log:clocks:slew/*/TT``
+     - 96.4 ps against 60 ps at 124 of 10,962 clock pins, same cause.
+   * - ``izola_acl:electrical:slew/*/FF``
+     - 322.5 ps against 320 ps at 22 pins on two BUFx10 nets, after the
+       ECO's re-route; the ECO has no repair after its re-route.
    * - ``utilization``
-     - 47.5% against 44%, from 9,305 um2 of routed cells in 19,582 um2 of
-       free core. The outline proposed for RTL freeze reads 44.0%.
+     - 41.4% against 44% (base) and 43.9% against 48% (logging) in the
+       frozen outline.
    * - ``floorplan-check``
-     - The bucket channel holds 2 NOR2 gates of logic that does not serve
-       its macros, placed there by the legalizer.
+     - Logging revision: 16 chains of 685 and 686 flops, outside the
+       check's band of 540 to 660.

@@ -177,3 +177,94 @@ placement parasitics, read::
 The eight header gates' groups ended between 476.5 and 489.9 ps at SS after
 three rounds of delay buffers (14 buffers), and the three single registers
 between 473.5 and 484.3 ps.
+
+Clean make signoff (runs 18 and 19)
+-----------------------------------
+
+``make signoff`` ran in a fresh clone, both revisions side by side at 4
+threads a stage and 7 for detailed routing. The clone was brought forward by
+``git pull`` between stages, and every stage ran on inputs whose hashes
+equal those of d81131c: synthesis and floorplan ran at c7d2989 (run 16),
+placement to detailed route at 14e34bc, and the fill step again at e4902fa
+after the ECO's fanout count stopped both revisions on signal 11 (the kit's
+Liberty sets no fanout limit). Figures from the flow's logs::
+
+    base, global route   0 overflow (26.70%), setup +30.7 ps, hold +15.0 ps, 449 hold buffers
+    base, detailed route 64.5 min, 0 violations
+    base, ECO            Routed design: setup WNS 25.9 ps, TNS 0.0 ps, hold WNS -7.5 ps, TNS -9.0 ps
+                         Routed design: 0 slew and 0 capacitance violations
+                         [INFO RSZ-0032] Inserted 57 hold buffers.
+                         [INFO FLW-0891] 137 cells changed, 61189 nets to route again.
+                         After the ECO: setup WNS 22.4 ps, TNS 0.0 ps, hold WNS 7.5 ps, TNS 0.0 ps
+                         After the ECO: 22 slew and 0 capacitance violations
+    logging, ECO         Routed design: setup WNS 40.1 ps, hold WNS 0.2 ps; 5 hold buffers
+                         After the ECO: setup WNS 45.2 ps, TNS 0.0 ps, hold WNS 8.4 ps, TNS 0.0 ps
+
+Sign-off (the verdict lines, and the items that did not pass)::
+
+    SIGNOFF FAIL izola_acl (not signed off): 26 passed; failed: electrical; open: clocks, record
+      fail slew/func/FF: 22 pins over; worst _69322_/A 0.3225 ns (at most 0.32)
+      fail slew/func/TT: 85.177 ps (at most 60), ...gen_stage[6].u_stage.gen_slice[0].slice_data[27]$_DFF_P_/CLK; 45 of 10289 pins over
+    SIGNOFF OPEN izola_acl_log (not signed off): 27 passed; open: clocks, record
+      fail slew/func/TT: 96.387 ps (at most 60), ...gen_stage[6].u_stage.gen_slice[0].slice_data[23]$_DFF_P_/CLK; 124 of 10962 pins over
+
+==========================  =====================  =====================
+Figure                      Base (run 18)          Logging (run 19)
+==========================  =====================  =====================
+Setup, SS                   +22.4 ps               +45.2 ps
+Hold, FF                    +7.5 ps                +6.0 ps
+Router check, DRC, LVS      0, pass, pass          0, pass, pass
+Port skew (sign-off)        pass                   pass
+Clock-pin slew, TT          85.2 ps, 45 pins       96.4 ps, 124 pins
+Electrical                  22 pins 2.5 ps over    pass
+Power, workload             81.1 mW                81.8 mW
+IR drop                     0.90%                  0.61%
+Cell area                   8,585.1 um2            9,104.6 um2
+Port registers SS / FF      35.6 / 28.8 ps         19.4 / 11.6 ps
+Utilization                 41.4%                  43.9%
+SLVT share                  10.9%                  12.7%
+==========================  =====================  =====================
+
+Every failure of run 14 that came from the netlist (gate simulation,
+equivalence, LVS, power, IR, parasitics) and from the router's patches
+(routing, DRC) passed. The sign-off router check read 0 violations on both
+re-routed layouts.
+
+The 22 slew pins of the base revision are loads of two BUFx10 nets (99 and
+43 loads). The ECO counted no slew violation before its re-route and 22
+after it, so the re-routed wires put them 2.5 ps over the limit; the ECO
+has no repair after its re-route. The clock-pin slew is the class seen on
+the routed design before the ECO (next section).
+
+The project's scan shift check failed on both netlists in this run: its
+tracer followed buffers and inverters but not the kit's delay cells, which
+hold repair now puts on scan paths (10,184 of 10,289 flops in no chain).
+The tracer follows ``HB`` cells since the run; on run 18's and 19's netlists
+it then traced 10,289 and 10,962 flops in 16 chains (and failed on a copy of the base netlist with one SI pin tied low: 261 flops in no chain), and the simulation
+compared 1,055 and 1,054 bits with 0 mismatches. The floorplan check's chain
+band fails the logging revision as in run 15, and utilization is under its
+target in both.
+
+Clock-pin slew at TT (run 20)
+-----------------------------
+
+A sign-off run of only ``electrical`` and ``clocks`` on run 18's routed
+design before the ECO read the clock-pin slew at TT as 84.2 ps at 56 pins.
+The worst pin's leaf buffer stood at (198.1, 76.3) um and drove 15 registers
+at x 133.8 to 142.0 um, y 67.1 to 70.3 um: the tree builder left the leaf
+buffers of gated subtrees near their branch points, up to 67.9 um from the
+centre of their registers (stage 6 and 7 slices, mask words). Since 5246c8c
+the clock tree step moves each buffer that drives only register clock pins
+(with the tree builder's dummy loads) to its registers' centre when it lies
+more than 20 um away. In run 20 (the base revision's clock tree step) 83
+buffers moved, and the farthest leaf buffer stood 18.3 um from its
+registers' centre; setup read +38.9 ps and hold +13.9 ps after repair,
+with 3,459 hold buffers against 3,367 in run 18, and the port registers
+23.8 ps (SS) and 25.2 ps (FF) of skew. It has not been routed, so the
+clock-pin slew it gives at sign-off is not known.
+
+``runs/signoff.csv`` was renewed from the databases of runs 18 and 19 by
+``signoff run signoff/NAME.toml --only placement,size,bench,routing,power,slack,goals --record``,
+whose figures equal those of the whole runs. The logging revision's
+``timed_endpoints``, ``exceptions`` and ``excepted_endpoints`` are not in it,
+since their checks were not in that run.

@@ -25,6 +25,11 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 13   2026-12-22  ac42854  global route      +5.6      0       +15.0   0         n/a    8,741     `closure`_
 14   2026-12-22  373462d  GDS, sign-off     +37.0     0       +10.5   0         34,394 8,744     `closure`_ (base)
 15   2026-12-22  373462d  GDS, sign-off     +47.0     0       +6.9    0         34,953 9,276     `closure`_ (logging)
+16   2026-12-22  c7d2989  clock tree        n/a       n/a     n/a     n/a       n/a    n/a       `closure`_ (stopped)
+17   2026-12-22  901639b  clock tree        n/a       n/a     n/a     n/a       n/a    n/a       `closure`_ (base)
+18   2026-12-22  d81131c  GDS, sign-off     +22.4     0       +7.5    0         0      8,585     `closure`_ (base)
+19   2026-12-22  d81131c  GDS, sign-off     +45.2     0       +6.0    0         0      9,105     `closure`_ (logging)
+20   2026-12-22  5246c8c  clock tree        +38.9     0       +13.9   n/a       n/a    n/a       `closure`_ (base)
 ===  ==========  =======  ================  ========  ======  ======  ========  =====  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
@@ -34,8 +39,13 @@ database. Runs 4 and 5 are the base and the rule-logging revision at
 places the logging revision in the outline proposed for RTL freeze. Runs 9
 to 13 are the base revision in the frozen outline, in the working checkout,
 with slack from the flow's own estimate after the stage's repair; runs 9 to
-12 had uncommitted changes on top of ce1cb42 that landed in ac42854. n/a
-marks a figure that the stage does not give.
+12 had uncommitted changes on top of ce1cb42 that landed in ac42854. Runs
+17 and 20 are the base revision's clock tree step in the working checkout,
+with the flow's own estimate; run 17 had the chain-end change of 901639b
+uncommitted, run 20 the leaf-buffer change of 5246c8c. Runs 18 and 19 are one
+``make signoff`` in a clean clone; their slack and hold are sign-off's (setup
+at SS, hold at FF), their area is sign-off's cell area. n/a marks a figure
+that the stage does not give.
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
