@@ -57,13 +57,14 @@ Sign-off figures are from `signoff run signoff/izola_acl.toml`.
 | Coverage | 90% lines and branches | 100% (222 lines), 100% (89 branches) | run 18, d81131c |
 | Scan | 16 chains, full scan | 16 chains of 643 and 644 flops shift end to end (logging 685, 686) | runs 18, 19 netlists, tracer after d81131c |
 
-Each macro draws at least the specification's read power in the workload:
+In run 7, each macro drew at least the specification's read power in the
+workload (not read again for runs 18 and 19):
 the ten 256x128 and 256x64 macros 3.02 to 3.07 mW, the class maps 3.22 and
 3.24 mW, the rule maps 3.02 mW plus the 0.14 mW that `power.macro_mw` adds
 to reach 3.0 mW from their clock pins alone. These SRAM figures rest on the
 fakeram typical-only views and are estimates.
 
-The outline proposed for RTL freeze is a core of 262.33 by 162.00 um (die
+The outline frozen at RTL freeze is a core of 262.33 by 162.00 um (die
 266.65 by 166.32 um, 44,350 um2), derived in the specification from run 7's
 routed cell area.
 
