@@ -68,9 +68,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
-if { $drv > 0 } {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-}
+# Slew and capacitance are repaired in every ECO, with the flow's margins, and not only when
+# the routed design breaks a limit: the ECO routes every net again, and in run 18 that turned 0
+# slew violations into 22 (322.5 ps against 320 ps at FF, on two BUFx10 nets of 99 and 43
+# loads) that no repair saw. The margins leave room for the new route's detours.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 if { $setup < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 5 -verbose
 }
