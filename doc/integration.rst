@@ -101,47 +101,10 @@ The generated SDC files of the views restate these budgets against the clock
 at the pin, so each number includes the insertion delay of its corner. STA
 takes the late arrival for maximum delays and the early one for minimum
 delays, and so do these files. All figures below are in ps and come from
-run 7.
+the views of run 18 (base) and run 19 (rule logging); the table is generated
+from those SDC files by ``tools/port_budget_table.py`` (``make hand-off``).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 8 16 17 17 17 17
-
-   * - Mode
-     - Corner
-     - Clock at the reference register, early / late
-     - Header inputs, max / min
-     - Other inputs, max / min
-     - Header outputs, max / min
-     - ``scan_out``, max / min
-   * - func
-     - SS
-     - 378.2 / 432.6
-     - 812.6 / 378.2
-     - 902.6 / 378.2
-     - -12.6 / -378.2
-     - 37.4 / -378.2
-   * - func
-     - FF
-     - 221.4 / 253.0
-     - 633.0 / 221.4
-     - 723.0 / 221.4
-     - 167.0 / -221.4
-     - 217.0 / -221.4
-   * - shift
-     - SS
-     - 371.9 / 425.9
-     - 895.9 / 371.9
-     - 895.9 / 371.9
-     - 44.1 / -371.9
-     - 44.1 / -371.9
-   * - shift
-     - FF
-     - 217.6 / 248.0
-     - 718.0 / 217.6
-     - 718.0 / 217.6
-     - 222.0 / -217.6
-     - 222.0 / -217.6
+.. include:: port_budgets.rst
 
 A header input maximum is thus the latest time after the edge at the
 ``clk_core`` pin at which a bit may reach the west pin, and the minimum is
@@ -377,8 +340,6 @@ Slew at FF, base                     322.5 ps at 22 pins against 320 ps    run 1
 Setup, hold and port skew pass sign-off in both revisions. The full list of
 open items is in Izola-ACL 1.0 release notes, Open items.
 
-* The port budget figures in Ports are run 7's and were not taken again in
-  the frozen outline.
 * The SRAM views are typical only, and the macros have no layout. Timing
   through the SRAMs at SS and FF, the macro power and the IR drop are
   estimates.

@@ -8,6 +8,7 @@ VIEW_DESIGN = izola_acl
 VIEW_CORNERS = ss_100c ff_0c
 VIEW_MODES = func shift
 PIN_TABLE = doc/pins.rst
+PORT_BUDGET_TABLE = doc/port_budgets.rst
 
 # Results of a revision, % standing for its name. A copy of one revision's results can be given
 # on the command line as a plain folder together with VIEW_REVISIONS.
@@ -32,7 +33,7 @@ VIEW_FILES = $(VIEW_DESIGN).gds $(VIEW_DESIGN).v $(VIEW_DESIGN)_pg.v $(VIEW_DESI
 		$(foreach mode,$(VIEW_MODES),$(VIEW_DESIGN)_$(mode)_$(corner).sdc)) \
 	model_check.txt notes.txt
 
-.PHONY: views views-check pin-table
+.PHONY: views views-check pin-table port-budget-table
 views: $(foreach rev,$(VIEW_BUILT),$(addprefix $(VIEWS_DIR)/$(rev)/,$(VIEW_FILES)))
 	@echo "views: built $(or $(strip $(VIEW_BUILT)),no revision, none has a routed database yet)"
 
@@ -44,6 +45,11 @@ views-check: views
 
 pin-table: $(VIEWS_DIR)/izola_acl/$(VIEW_DESIGN).lef
 	$(PYTHON) tools/pin_table.py $< $(PIN_TABLE) --revision izola_acl
+
+# Port budgets of the integration notes, from the views' SDC files of each built revision
+port-budget-table: $(foreach rev,$(VIEW_BUILT),$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),\
+		$(VIEWS_DIR)/$(rev)/$(VIEW_DESIGN)_$(mode)_$(corner).sdc)))
+	$(PYTHON) tools/port_budget_table.py $(VIEWS_DIR) $(PORT_BUDGET_TABLE) $(VIEW_BUILT)
 
 # A named revision without a routed database
 $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds:
