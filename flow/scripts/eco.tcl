@@ -46,10 +46,9 @@ if { $setup >= $setup_margin && $hold >= $hold_margin && $drv == 0 } {
   return
 }
 
-# Repair with the routed parasitics, with the kit's delay cells allowed for hold as in
-# cts_post.tcl
+# Repair with the routed parasitics and the flow's cells; the kit's delay cells are freed for
+# the hold repair only (below)
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # The fill step's environment holds no FILL_CELLS, so the fillers put back are those taken out.
 set filler_masters {}
@@ -76,6 +75,9 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -v
 if { $setup < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 5 -verbose
 }
+# The delay cells are freed only now, as in cts_post.tcl: freed before repair_design (run 22),
+# they became wire repeaters, and an HB1xp67 left three pins at 361 ps against 320 ps at FF.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 detailed_placement
 check_placement -verbose
