@@ -47,6 +47,7 @@ workload = "test=workload"
 macro_mw.fakeram7_256x256 = 0.142
 
 # Feed points on the M9 straps under each rail's 16 um bump pads at a 50 um pitch, written
-# by flow/scripts/bump_sources.py from the final database
-sources.VDD = [["M9", 26.560, 24.880], ["M9", 26.560, 26.480], ["M9", 26.560, 28.080], ["M9", 26.560, 29.680], ["M9", 26.560, 31.280], ["M9", 26.560, 32.880], ["M9", 26.560, 34.480], ["M9", 26.560, 36.080], ["M9", 26.560, 37.680], ["M9", 26.560, 39.280], ["M9", 32.810, 24.880], ["M9", 32.810, 26.480], ["M9", 32.810, 28.080], ["M9", 32.810, 29.680], ["M9", 32.810, 31.280], ["M9", 32.810, 32.880], ["M9", 32.810, 34.480], ["M9", 32.810, 36.080], ["M9", 32.810, 37.680], ["M9", 32.810, 39.280], ["M9", 26.560, 74.880], ["M9", 26.560, 76.480], ["M9", 26.560, 78.080], ["M9", 26.560, 79.680], ["M9", 26.560, 81.280], ["M9", 26.560, 82.880], ["M9", 26.560, 84.480], ["M9", 26.560, 86.080], ["M9", 26.560, 87.680], ["M9", 26.560, 89.280], ["M9", 32.810, 74.880], ["M9", 32.810, 76.480], ["M9", 32.810, 78.080], ["M9", 32.810, 79.680], ["M9", 32.810, 81.280], ["M9", 32.810, 82.880], ["M9", 32.810, 84.480], ["M9", 32.810, 86.080], ["M9", 32.810, 87.680], ["M9", 32.810, 89.280], ["M9", 26.560, 124.880], ["M9", 26.560, 126.480], ["M9", 26.560, 128.080], ["M9", 26.560, 129.680], ["M9", 26.560, 131.280], ["M9", 26.560, 132.880], ["M9", 26.560, 134.480], ["M9", 26.560, 136.080], ["M9", 26.560, 137.680], ["M9", 26.560, 139.280], ["M9", 32.810, 124.880], ["M9", 32.810, 126.480], ["M9", 32.810, 128.080], ["M9", 32.810, 129.680], ["M9", 32.810, 131.280], ["M9", 32.810, 132.880], ["M9", 32.810, 134.480], ["M9", 32.810, 136.080], ["M9", 32.810, 137.680], ["M9", 32.810, 139.280], ["M9", 76.560, 24.880], ["M9", 76.560, 26.480], ["M9", 76.560, 28.080], ["M9", 76.560, 29.680], ["M9", 76.560, 31.280], ["M9", 76.560, 32.880], ["M9", 76.560, 34.480], ["M9", 76.560, 36.080], ["M9", 76.560, 37.680], ["M9", 76.560, 39.280], ["M9", 82.810, 24.880], ["M9", 82.810, 26.480], ["M9", 82.810, 28.080], ["M9", 82.810, 29.680], ["M9", 82.810, 31.280], ["M9", 82.810, 32.880], ["M9", 82.810, 34.480], ["M9", 82.810, 36.080], ["M9", 82.810, 37.680], ["M9", 82.810, 39.280], ["M9", 76.560, 74.880], ["M9", 76.560, 76.480], ["M9", 76.560, 78.080], ["M9", 76.560, 79.680], ["M9", 76.560, 81.280], ["M9", 76.560, 82.880], ["M9", 76.560, 84.480], ["M9", 76.560, 86.080], ["M9", 76.560, 87.680], ["M9", 76.560, 89.280], ["M9", 82.810, 74.880], ["M9", 82.810, 76.480], ["M9", 82.810, 78.080], ["M9", 82.810, 79.680], ["M9", 82.810, 81.280], ["M9", 82.810, 82.880], ["M9", 82.810, 84.480], ["M9", 82.810, 86.080], ["M9", 82.810, 87.680], ["M9", 82.810, 89.280], ["M9", 76.560, 124.880], ["M9", 76.560, 126.480], ["M9", 76.560, 128.080], ["M9", 76.560, 129.680], ["M9", 76.560, 131.280], ["M9", 76.560, 132.880], ["M9", 76.560, 134.480], ["M9", 76.560, 136.080], ["M9", 76.560, 137.680], ["M9", 76.560, 139.280], ["M9", 82.810, 124.880], ["M9", 82.810, 126.480], ["M9", 82.810, 128.080], ["M9", 82.810, 129.680], ["M9", 82.810, 131.280], ["M9", 82.810, 132.880], ["M9", 82.810, 134.480], ["M9", 82.810, 136.080], ["M9", 82.810, 137.680], ["M9", 82.810, 139.280], ["M9", 126.560, 24.880], ["M9", 126.560, 26.480], ["M9", 126.560, 28.080], ["M9", 126.560, 29.680], ["M9", 126.560, 31.280], ["M9", 126.560, 32.880], ["M9", 126.560, 34.480], ["M9", 126.560, 36.080], ["M9", 126.560, 37.680], ["M9", 126.560, 39.280], ["M9", 132.810, 24.880], ["M9", 132.810, 26.480], ["M9", 132.810, 28.080], ["M9", 132.810, 29.680], ["M9", 132.810, 31.280], ["M9", 132.810, 32.880], ["M9", 132.810, 34.480], ["M9", 132.810, 36.080], ["M9", 132.810, 37.680], ["M9", 132.810, 39.280], ["M9", 126.560, 74.880], ["M9", 126.560, 76.480], ["M9", 126.560, 78.080], ["M9", 126.560, 79.680], ["M9", 126.560, 81.280], ["M9", 126.560, 82.880], ["M9", 126.560, 84.480], ["M9", 126.560, 86.080], ["M9", 126.560, 87.680], ["M9", 126.560, 89.280], ["M9", 132.810, 74.880], ["M9", 132.810, 76.480], ["M9", 132.810, 78.080], ["M9", 132.810, 79.680], ["M9", 132.810, 81.280], ["M9", 132.810, 82.880], ["M9", 132.810, 84.480], ["M9", 132.810, 86.080], ["M9", 132.810, 87.680], ["M9", 132.810, 89.280], ["M9", 126.560, 124.880], ["M9", 126.560, 126.480], ["M9", 126.560, 128.080], ["M9", 126.560, 129.680], ["M9", 126.560, 131.280], ["M9", 126.560, 132.880], ["M9", 126.560, 134.480], ["M9", 126.560, 136.080], ["M9", 126.560, 137.680], ["M9", 126.560, 139.280], ["M9", 132.810, 124.880], ["M9", 132.810, 126.480], ["M9", 132.810, 128.080], ["M9", 132.810, 129.680], ["M9", 132.810, 131.280], ["M9", 132.810, 132.880], ["M9", 132.810, 134.480], ["M9", 132.810, 136.080], ["M9", 132.810, 137.680], ["M9", 132.810, 139.280], ["M9", 176.560, 24.880], ["M9", 176.560, 26.480], ["M9", 176.560, 28.080], ["M9", 176.560, 29.680], ["M9", 176.560, 31.280], ["M9", 176.560, 32.880], ["M9", 176.560, 34.480], ["M9", 176.560, 36.080], ["M9", 176.560, 37.680], ["M9", 176.560, 39.280], ["M9", 182.810, 24.880], ["M9", 182.810, 26.480], ["M9", 182.810, 28.080], ["M9", 182.810, 29.680], ["M9", 182.810, 31.280], ["M9", 182.810, 32.880], ["M9", 182.810, 34.480], ["M9", 182.810, 36.080], ["M9", 182.810, 37.680], ["M9", 182.810, 39.280], ["M9", 176.560, 74.880], ["M9", 176.560, 76.480], ["M9", 176.560, 78.080], ["M9", 176.560, 79.680], ["M9", 176.560, 81.280], ["M9", 176.560, 82.880], ["M9", 176.560, 84.480], ["M9", 176.560, 86.080], ["M9", 176.560, 87.680], ["M9", 176.560, 89.280], ["M9", 182.810, 74.880], ["M9", 182.810, 76.480], ["M9", 182.810, 78.080], ["M9", 182.810, 79.680], ["M9", 182.810, 81.280], ["M9", 182.810, 82.880], ["M9", 182.810, 84.480], ["M9", 182.810, 86.080], ["M9", 182.810, 87.680], ["M9", 182.810, 89.280], ["M9", 176.560, 124.880], ["M9", 176.560, 126.480], ["M9", 176.560, 128.080], ["M9", 176.560, 129.680], ["M9", 176.560, 131.280], ["M9", 176.560, 132.880], ["M9", 176.560, 134.480], ["M9", 176.560, 136.080], ["M9", 176.560, 137.680], ["M9", 176.560, 139.280], ["M9", 182.810, 124.880], ["M9", 182.810, 126.480], ["M9", 182.810, 128.080], ["M9", 182.810, 129.680], ["M9", 182.810, 131.280], ["M9", 182.810, 132.880], ["M9", 182.810, 134.480], ["M9", 182.810, 136.080], ["M9", 182.810, 137.680], ["M9", 182.810, 139.280], ["M9", 226.560, 24.880], ["M9", 226.560, 26.480], ["M9", 226.560, 28.080], ["M9", 226.560, 29.680], ["M9", 226.560, 31.280], ["M9", 226.560, 32.880], ["M9", 226.560, 34.480], ["M9", 226.560, 36.080], ["M9", 226.560, 37.680], ["M9", 226.560, 39.280], ["M9", 232.810, 24.880], ["M9", 232.810, 26.480], ["M9", 232.810, 28.080], ["M9", 232.810, 29.680], ["M9", 232.810, 31.280], ["M9", 232.810, 32.880], ["M9", 232.810, 34.480], ["M9", 232.810, 36.080], ["M9", 232.810, 37.680], ["M9", 232.810, 39.280], ["M9", 226.560, 74.880], ["M9", 226.560, 76.480], ["M9", 226.560, 78.080], ["M9", 226.560, 79.680], ["M9", 226.560, 81.280], ["M9", 226.560, 82.880], ["M9", 226.560, 84.480], ["M9", 226.560, 86.080], ["M9", 226.560, 87.680], ["M9", 226.560, 89.280], ["M9", 232.810, 74.880], ["M9", 232.810, 76.480], ["M9", 232.810, 78.080], ["M9", 232.810, 79.680], ["M9", 232.810, 81.280], ["M9", 232.810, 82.880], ["M9", 232.810, 84.480], ["M9", 232.810, 86.080], ["M9", 232.810, 87.680], ["M9", 232.810, 89.280], ["M9", 226.560, 124.880], ["M9", 226.560, 126.480], ["M9", 226.560, 128.080], ["M9", 226.560, 129.680], ["M9", 226.560, 131.280], ["M9", 226.560, 132.880], ["M9", 226.560, 134.480], ["M9", 226.560, 136.080], ["M9", 226.560, 137.680], ["M9", 226.560, 139.280], ["M9", 232.810, 124.880], ["M9", 232.810, 126.480], ["M9", 232.810, 128.080], ["M9", 232.810, 129.680], ["M9", 232.810, 131.280], ["M9", 232.810, 132.880], ["M9", 232.810, 134.480], ["M9", 232.810, 136.080], ["M9", 232.810, 137.680], ["M9", 232.810, 139.280]]
-sources.VSS = [["M9", 4.685, 2.951], ["M9", 4.685, 4.551], ["M9", 4.685, 6.151], ["M9", 4.685, 7.751], ["M9", 4.685, 9.351], ["M9", 4.685, 10.951], ["M9", 4.685, 12.551], ["M9", 4.685, 14.151], ["M9", 10.935, 2.951], ["M9", 10.935, 4.551], ["M9", 10.935, 6.151], ["M9", 10.935, 7.751], ["M9", 10.935, 9.351], ["M9", 10.935, 10.951], ["M9", 10.935, 12.551], ["M9", 10.935, 14.151], ["M9", 4.685, 49.880], ["M9", 4.685, 51.480], ["M9", 4.685, 53.080], ["M9", 4.685, 54.680], ["M9", 4.685, 56.280], ["M9", 4.685, 57.880], ["M9", 4.685, 59.480], ["M9", 4.685, 61.080], ["M9", 4.685, 62.680], ["M9", 4.685, 64.280], ["M9", 10.935, 49.880], ["M9", 10.935, 51.480], ["M9", 10.935, 53.080], ["M9", 10.935, 54.680], ["M9", 10.935, 56.280], ["M9", 10.935, 57.880], ["M9", 10.935, 59.480], ["M9", 10.935, 61.080], ["M9", 10.935, 62.680], ["M9", 10.935, 64.280], ["M9", 4.685, 99.880], ["M9", 4.685, 101.480], ["M9", 4.685, 103.080], ["M9", 4.685, 104.680], ["M9", 4.685, 106.280], ["M9", 4.685, 107.880], ["M9", 4.685, 109.480], ["M9", 4.685, 111.080], ["M9", 4.685, 112.680], ["M9", 4.685, 114.280], ["M9", 10.935, 99.880], ["M9", 10.935, 101.480], ["M9", 10.935, 103.080], ["M9", 10.935, 104.680], ["M9", 10.935, 106.280], ["M9", 10.935, 107.880], ["M9", 10.935, 109.480], ["M9", 10.935, 111.080], ["M9", 10.935, 112.680], ["M9", 10.935, 114.280], ["M9", 4.685, 149.880], ["M9", 4.685, 151.480], ["M9", 4.685, 153.080], ["M9", 4.685, 154.680], ["M9", 4.685, 156.280], ["M9", 4.685, 157.880], ["M9", 4.685, 159.480], ["M9", 4.685, 161.080], ["M9", 10.935, 149.880], ["M9", 10.935, 151.480], ["M9", 10.935, 153.080], ["M9", 10.935, 154.680], ["M9", 10.935, 156.280], ["M9", 10.935, 157.880], ["M9", 10.935, 159.480], ["M9", 10.935, 161.080], ["M9", 48.435, 2.951], ["M9", 48.435, 4.551], ["M9", 48.435, 6.151], ["M9", 48.435, 7.751], ["M9", 48.435, 9.351], ["M9", 48.435, 10.951], ["M9", 48.435, 12.551], ["M9", 48.435, 14.151], ["M9", 54.685, 2.951], ["M9", 54.685, 4.551], ["M9", 54.685, 6.151], ["M9", 54.685, 7.751], ["M9", 54.685, 9.351], ["M9", 54.685, 10.951], ["M9", 54.685, 12.551], ["M9", 54.685, 14.151], ["M9", 60.935, 2.951], ["M9", 60.935, 4.551], ["M9", 60.935, 6.151], ["M9", 60.935, 7.751], ["M9", 60.935, 9.351], ["M9", 60.935, 10.951], ["M9", 60.935, 12.551], ["M9", 60.935, 14.151], ["M9", 48.435, 49.880], ["M9", 48.435, 51.480], ["M9", 48.435, 53.080], ["M9", 48.435, 54.680], ["M9", 48.435, 56.280], ["M9", 48.435, 57.880], ["M9", 48.435, 59.480], ["M9", 48.435, 61.080], ["M9", 48.435, 62.680], ["M9", 48.435, 64.280], ["M9", 54.685, 49.880], ["M9", 54.685, 51.480], ["M9", 54.685, 53.080], ["M9", 54.685, 54.680], ["M9", 54.685, 56.280], ["M9", 54.685, 57.880], ["M9", 54.685, 59.480], ["M9", 54.685, 61.080], ["M9", 54.685, 62.680], ["M9", 54.685, 64.280], ["M9", 60.935, 49.880], ["M9", 60.935, 51.480], ["M9", 60.935, 53.080], ["M9", 60.935, 54.680], ["M9", 60.935, 56.280], ["M9", 60.935, 57.880], ["M9", 60.935, 59.480], ["M9", 60.935, 61.080], ["M9", 60.935, 62.680], ["M9", 60.935, 64.280], ["M9", 48.435, 99.880], ["M9", 48.435, 101.480], ["M9", 48.435, 103.080], ["M9", 48.435, 104.680], ["M9", 48.435, 106.280], ["M9", 48.435, 107.880], ["M9", 48.435, 109.480], ["M9", 48.435, 111.080], ["M9", 48.435, 112.680], ["M9", 48.435, 114.280], ["M9", 54.685, 99.880], ["M9", 54.685, 101.480], ["M9", 54.685, 103.080], ["M9", 54.685, 104.680], ["M9", 54.685, 106.280], ["M9", 54.685, 107.880], ["M9", 54.685, 109.480], ["M9", 54.685, 111.080], ["M9", 54.685, 112.680], ["M9", 54.685, 114.280], ["M9", 60.935, 99.880], ["M9", 60.935, 101.480], ["M9", 60.935, 103.080], ["M9", 60.935, 104.680], ["M9", 60.935, 106.280], ["M9", 60.935, 107.880], ["M9", 60.935, 109.480], ["M9", 60.935, 111.080], ["M9", 60.935, 112.680], ["M9", 60.935, 114.280], ["M9", 48.435, 149.880], ["M9", 48.435, 151.480], ["M9", 48.435, 153.080], ["M9", 48.435, 154.680], ["M9", 48.435, 156.280], ["M9", 48.435, 157.880], ["M9", 48.435, 159.480], ["M9", 48.435, 161.080], ["M9", 54.685, 149.880], ["M9", 54.685, 151.480], ["M9", 54.685, 153.080], ["M9", 54.685, 154.680], ["M9", 54.685, 156.280], ["M9", 54.685, 157.880], ["M9", 54.685, 159.480], ["M9", 54.685, 161.080], ["M9", 60.935, 149.880], ["M9", 60.935, 151.480], ["M9", 60.935, 153.080], ["M9", 60.935, 154.680], ["M9", 60.935, 156.280], ["M9", 60.935, 157.880], ["M9", 60.935, 159.480], ["M9", 60.935, 161.080], ["M9", 98.435, 2.951], ["M9", 98.435, 4.551], ["M9", 98.435, 6.151], ["M9", 98.435, 7.751], ["M9", 98.435, 9.351], ["M9", 98.435, 10.951], ["M9", 98.435, 12.551], ["M9", 98.435, 14.151], ["M9", 104.685, 2.951], ["M9", 104.685, 4.551], ["M9", 104.685, 6.151], ["M9", 104.685, 7.751], ["M9", 104.685, 9.351], ["M9", 104.685, 10.951], ["M9", 104.685, 12.551], ["M9", 104.685, 14.151], ["M9", 110.935, 2.951], ["M9", 110.935, 4.551], ["M9", 110.935, 6.151], ["M9", 110.935, 7.751], ["M9", 110.935, 9.351], ["M9", 110.935, 10.951], ["M9", 110.935, 12.551], ["M9", 110.935, 14.151], ["M9", 98.435, 49.880], ["M9", 98.435, 51.480], ["M9", 98.435, 53.080], ["M9", 98.435, 54.680], ["M9", 98.435, 56.280], ["M9", 98.435, 57.880], ["M9", 98.435, 59.480], ["M9", 98.435, 61.080], ["M9", 98.435, 62.680], ["M9", 98.435, 64.280], ["M9", 104.685, 49.880], ["M9", 104.685, 51.480], ["M9", 104.685, 53.080], ["M9", 104.685, 54.680], ["M9", 104.685, 56.280], ["M9", 104.685, 57.880], ["M9", 104.685, 59.480], ["M9", 104.685, 61.080], ["M9", 104.685, 62.680], ["M9", 104.685, 64.280], ["M9", 110.935, 49.880], ["M9", 110.935, 51.480], ["M9", 110.935, 53.080], ["M9", 110.935, 54.680], ["M9", 110.935, 56.280], ["M9", 110.935, 57.880], ["M9", 110.935, 59.480], ["M9", 110.935, 61.080], ["M9", 110.935, 62.680], ["M9", 110.935, 64.280], ["M9", 98.435, 99.880], ["M9", 98.435, 101.480], ["M9", 98.435, 103.080], ["M9", 98.435, 104.680], ["M9", 98.435, 106.280], ["M9", 98.435, 107.880], ["M9", 98.435, 109.480], ["M9", 98.435, 111.080], ["M9", 98.435, 112.680], ["M9", 98.435, 114.280], ["M9", 104.685, 99.880], ["M9", 104.685, 101.480], ["M9", 104.685, 103.080], ["M9", 104.685, 104.680], ["M9", 104.685, 106.280], ["M9", 104.685, 107.880], ["M9", 104.685, 109.480], ["M9", 104.685, 111.080], ["M9", 104.685, 112.680], ["M9", 104.685, 114.280], ["M9", 110.935, 99.880], ["M9", 110.935, 101.480], ["M9", 110.935, 103.080], ["M9", 110.935, 104.680], ["M9", 110.935, 106.280], ["M9", 110.935, 107.880], ["M9", 110.935, 109.480], ["M9", 110.935, 111.080], ["M9", 110.935, 112.680], ["M9", 110.935, 114.280], ["M9", 98.435, 149.880], ["M9", 98.435, 151.480], ["M9", 98.435, 153.080], ["M9", 98.435, 154.680], ["M9", 98.435, 156.280], ["M9", 98.435, 157.880], ["M9", 98.435, 159.480], ["M9", 98.435, 161.080], ["M9", 104.685, 149.880], ["M9", 104.685, 151.480], ["M9", 104.685, 153.080], ["M9", 104.685, 154.680], ["M9", 104.685, 156.280], ["M9", 104.685, 157.880], ["M9", 104.685, 159.480], ["M9", 104.685, 161.080], ["M9", 110.935, 149.880], ["M9", 110.935, 151.480], ["M9", 110.935, 153.080], ["M9", 110.935, 154.680], ["M9", 110.935, 156.280], ["M9", 110.935, 157.880], ["M9", 110.935, 159.480], ["M9", 110.935, 161.080], ["M9", 148.435, 2.951], ["M9", 148.435, 4.551], ["M9", 148.435, 6.151], ["M9", 148.435, 7.751], ["M9", 148.435, 9.351], ["M9", 148.435, 10.951], ["M9", 148.435, 12.551], ["M9", 148.435, 14.151], ["M9", 154.685, 2.951], ["M9", 154.685, 4.551], ["M9", 154.685, 6.151], ["M9", 154.685, 7.751], ["M9", 154.685, 9.351], ["M9", 154.685, 10.951], ["M9", 154.685, 12.551], ["M9", 154.685, 14.151], ["M9", 160.935, 2.951], ["M9", 160.935, 4.551], ["M9", 160.935, 6.151], ["M9", 160.935, 7.751], ["M9", 160.935, 9.351], ["M9", 160.935, 10.951], ["M9", 160.935, 12.551], ["M9", 160.935, 14.151], ["M9", 148.435, 49.880], ["M9", 148.435, 51.480], ["M9", 148.435, 53.080], ["M9", 148.435, 54.680], ["M9", 148.435, 56.280], ["M9", 148.435, 57.880], ["M9", 148.435, 59.480], ["M9", 148.435, 61.080], ["M9", 148.435, 62.680], ["M9", 148.435, 64.280], ["M9", 154.685, 49.880], ["M9", 154.685, 51.480], ["M9", 154.685, 53.080], ["M9", 154.685, 54.680], ["M9", 154.685, 56.280], ["M9", 154.685, 57.880], ["M9", 154.685, 59.480], ["M9", 154.685, 61.080], ["M9", 154.685, 62.680], ["M9", 154.685, 64.280], ["M9", 160.935, 49.880], ["M9", 160.935, 51.480], ["M9", 160.935, 53.080], ["M9", 160.935, 54.680], ["M9", 160.935, 56.280], ["M9", 160.935, 57.880], ["M9", 160.935, 59.480], ["M9", 160.935, 61.080], ["M9", 160.935, 62.680], ["M9", 160.935, 64.280], ["M9", 148.435, 99.880], ["M9", 148.435, 101.480], ["M9", 148.435, 103.080], ["M9", 148.435, 104.680], ["M9", 148.435, 106.280], ["M9", 148.435, 107.880], ["M9", 148.435, 109.480], ["M9", 148.435, 111.080], ["M9", 148.435, 112.680], ["M9", 148.435, 114.280], ["M9", 154.685, 99.880], ["M9", 154.685, 101.480], ["M9", 154.685, 103.080], ["M9", 154.685, 104.680], ["M9", 154.685, 106.280], ["M9", 154.685, 107.880], ["M9", 154.685, 109.480], ["M9", 154.685, 111.080], ["M9", 154.685, 112.680], ["M9", 154.685, 114.280], ["M9", 160.935, 99.880], ["M9", 160.935, 101.480], ["M9", 160.935, 103.080], ["M9", 160.935, 104.680], ["M9", 160.935, 106.280], ["M9", 160.935, 107.880], ["M9", 160.935, 109.480], ["M9", 160.935, 111.080], ["M9", 160.935, 112.680], ["M9", 160.935, 114.280], ["M9", 148.435, 149.880], ["M9", 148.435, 151.480], ["M9", 148.435, 153.080], ["M9", 148.435, 154.680], ["M9", 148.435, 156.280], ["M9", 148.435, 157.880], ["M9", 148.435, 159.480], ["M9", 148.435, 161.080], ["M9", 154.685, 149.880], ["M9", 154.685, 151.480], ["M9", 154.685, 153.080], ["M9", 154.685, 154.680], ["M9", 154.685, 156.280], ["M9", 154.685, 157.880], ["M9", 154.685, 159.480], ["M9", 154.685, 161.080], ["M9", 160.935, 149.880], ["M9", 160.935, 151.480], ["M9", 160.935, 153.080], ["M9", 160.935, 154.680], ["M9", 160.935, 156.280], ["M9", 160.935, 157.880], ["M9", 160.935, 159.480], ["M9", 160.935, 161.080], ["M9", 198.435, 2.951], ["M9", 198.435, 4.551], ["M9", 198.435, 6.151], ["M9", 198.435, 7.751], ["M9", 198.435, 9.351], ["M9", 198.435, 10.951], ["M9", 198.435, 12.551], ["M9", 198.435, 14.151], ["M9", 204.685, 2.951], ["M9", 204.685, 4.551], ["M9", 204.685, 6.151], ["M9", 204.685, 7.751], ["M9", 204.685, 9.351], ["M9", 204.685, 10.951], ["M9", 204.685, 12.551], ["M9", 204.685, 14.151], ["M9", 210.935, 2.951], ["M9", 210.935, 4.551], ["M9", 210.935, 6.151], ["M9", 210.935, 7.751], ["M9", 210.935, 9.351], ["M9", 210.935, 10.951], ["M9", 210.935, 12.551], ["M9", 210.935, 14.151], ["M9", 198.435, 49.880], ["M9", 198.435, 51.480], ["M9", 198.435, 53.080], ["M9", 198.435, 54.680], ["M9", 198.435, 56.280], ["M9", 198.435, 57.880], ["M9", 198.435, 59.480], ["M9", 198.435, 61.080], ["M9", 198.435, 62.680], ["M9", 198.435, 64.280], ["M9", 204.685, 49.880], ["M9", 204.685, 51.480], ["M9", 204.685, 53.080], ["M9", 204.685, 54.680], ["M9", 204.685, 56.280], ["M9", 204.685, 57.880], ["M9", 204.685, 59.480], ["M9", 204.685, 61.080], ["M9", 204.685, 62.680], ["M9", 204.685, 64.280], ["M9", 210.935, 49.880], ["M9", 210.935, 51.480], ["M9", 210.935, 53.080], ["M9", 210.935, 54.680], ["M9", 210.935, 56.280], ["M9", 210.935, 57.880], ["M9", 210.935, 59.480], ["M9", 210.935, 61.080], ["M9", 210.935, 62.680], ["M9", 210.935, 64.280], ["M9", 198.435, 99.880], ["M9", 198.435, 101.480], ["M9", 198.435, 103.080], ["M9", 198.435, 104.680], ["M9", 198.435, 106.280], ["M9", 198.435, 107.880], ["M9", 198.435, 109.480], ["M9", 198.435, 111.080], ["M9", 198.435, 112.680], ["M9", 198.435, 114.280], ["M9", 204.685, 99.880], ["M9", 204.685, 101.480], ["M9", 204.685, 103.080], ["M9", 204.685, 104.680], ["M9", 204.685, 106.280], ["M9", 204.685, 107.880], ["M9", 204.685, 109.480], ["M9", 204.685, 111.080], ["M9", 204.685, 112.680], ["M9", 204.685, 114.280], ["M9", 210.935, 99.880], ["M9", 210.935, 101.480], ["M9", 210.935, 103.080], ["M9", 210.935, 104.680], ["M9", 210.935, 106.280], ["M9", 210.935, 107.880], ["M9", 210.935, 109.480], ["M9", 210.935, 111.080], ["M9", 210.935, 112.680], ["M9", 210.935, 114.280], ["M9", 198.435, 149.880], ["M9", 198.435, 151.480], ["M9", 198.435, 153.080], ["M9", 198.435, 154.680], ["M9", 198.435, 156.280], ["M9", 198.435, 157.880], ["M9", 198.435, 159.480], ["M9", 198.435, 161.080], ["M9", 204.685, 149.880], ["M9", 204.685, 151.480], ["M9", 204.685, 153.080], ["M9", 204.685, 154.680], ["M9", 204.685, 156.280], ["M9", 204.685, 157.880], ["M9", 204.685, 159.480], ["M9", 204.685, 161.080], ["M9", 210.935, 149.880], ["M9", 210.935, 151.480], ["M9", 210.935, 153.080], ["M9", 210.935, 154.680], ["M9", 210.935, 156.280], ["M9", 210.935, 157.880], ["M9", 210.935, 159.480], ["M9", 210.935, 161.080], ["M9", 248.435, 2.951], ["M9", 248.435, 4.551], ["M9", 248.435, 6.151], ["M9", 248.435, 7.751], ["M9", 248.435, 9.351], ["M9", 248.435, 10.951], ["M9", 248.435, 12.551], ["M9", 248.435, 14.151], ["M9", 254.685, 2.951], ["M9", 254.685, 4.551], ["M9", 254.685, 6.151], ["M9", 254.685, 7.751], ["M9", 254.685, 9.351], ["M9", 254.685, 10.951], ["M9", 254.685, 12.551], ["M9", 254.685, 14.151], ["M9", 248.435, 49.880], ["M9", 248.435, 51.480], ["M9", 248.435, 53.080], ["M9", 248.435, 54.680], ["M9", 248.435, 56.280], ["M9", 248.435, 57.880], ["M9", 248.435, 59.480], ["M9", 248.435, 61.080], ["M9", 248.435, 62.680], ["M9", 248.435, 64.280], ["M9", 254.685, 49.880], ["M9", 254.685, 51.480], ["M9", 254.685, 53.080], ["M9", 254.685, 54.680], ["M9", 254.685, 56.280], ["M9", 254.685, 57.880], ["M9", 254.685, 59.480], ["M9", 254.685, 61.080], ["M9", 254.685, 62.680], ["M9", 254.685, 64.280], ["M9", 248.435, 99.880], ["M9", 248.435, 101.480], ["M9", 248.435, 103.080], ["M9", 248.435, 104.680], ["M9", 248.435, 106.280], ["M9", 248.435, 107.880], ["M9", 248.435, 109.480], ["M9", 248.435, 111.080], ["M9", 248.435, 112.680], ["M9", 248.435, 114.280], ["M9", 254.685, 99.880], ["M9", 254.685, 101.480], ["M9", 254.685, 103.080], ["M9", 254.685, 104.680], ["M9", 254.685, 106.280], ["M9", 254.685, 107.880], ["M9", 254.685, 109.480], ["M9", 254.685, 111.080], ["M9", 254.685, 112.680], ["M9", 254.685, 114.280], ["M9", 248.435, 149.880], ["M9", 248.435, 151.480], ["M9", 248.435, 153.080], ["M9", 248.435, 154.680], ["M9", 248.435, 156.280], ["M9", 248.435, 157.880], ["M9", 248.435, 159.480], ["M9", 248.435, 161.080], ["M9", 254.685, 149.880], ["M9", 254.685, 151.480], ["M9", 254.685, 153.080], ["M9", 254.685, 154.680], ["M9", 254.685, 156.280], ["M9", 254.685, 157.880], ["M9", 254.685, 159.480], ["M9", 254.685, 161.080]]
+# by flow/scripts/bump_sources.py from run 21's final database (the frozen outline; the
+# points before were written from run 7's, in the outline before the freeze)
+sources.VDD = [["M9", 26.560, 25.960], ["M9", 26.560, 27.560], ["M9", 26.560, 29.160], ["M9", 26.560, 30.760], ["M9", 26.560, 32.360], ["M9", 26.560, 33.960], ["M9", 26.560, 35.560], ["M9", 26.560, 37.160], ["M9", 26.560, 38.760], ["M9", 26.560, 40.360], ["M9", 32.810, 25.960], ["M9", 32.810, 27.560], ["M9", 32.810, 29.160], ["M9", 32.810, 30.760], ["M9", 32.810, 32.360], ["M9", 32.810, 33.960], ["M9", 32.810, 35.560], ["M9", 32.810, 37.160], ["M9", 32.810, 38.760], ["M9", 32.810, 40.360], ["M9", 39.060, 25.960], ["M9", 39.060, 27.560], ["M9", 39.060, 29.160], ["M9", 39.060, 30.760], ["M9", 39.060, 32.360], ["M9", 39.060, 33.960], ["M9", 39.060, 35.560], ["M9", 39.060, 37.160], ["M9", 39.060, 38.760], ["M9", 39.060, 40.360], ["M9", 26.560, 75.960], ["M9", 26.560, 77.560], ["M9", 26.560, 79.160], ["M9", 26.560, 80.760], ["M9", 26.560, 82.360], ["M9", 26.560, 83.960], ["M9", 26.560, 85.560], ["M9", 26.560, 87.160], ["M9", 26.560, 88.760], ["M9", 26.560, 90.360], ["M9", 32.810, 75.960], ["M9", 32.810, 77.560], ["M9", 32.810, 79.160], ["M9", 32.810, 80.760], ["M9", 32.810, 82.360], ["M9", 32.810, 83.960], ["M9", 32.810, 85.560], ["M9", 32.810, 87.160], ["M9", 32.810, 88.760], ["M9", 32.810, 90.360], ["M9", 39.060, 75.960], ["M9", 39.060, 77.560], ["M9", 39.060, 79.160], ["M9", 39.060, 80.760], ["M9", 39.060, 82.360], ["M9", 39.060, 83.960], ["M9", 39.060, 85.560], ["M9", 39.060, 87.160], ["M9", 39.060, 88.760], ["M9", 39.060, 90.360], ["M9", 26.560, 125.960], ["M9", 26.560, 127.560], ["M9", 26.560, 129.160], ["M9", 26.560, 130.760], ["M9", 26.560, 132.360], ["M9", 26.560, 133.960], ["M9", 26.560, 135.560], ["M9", 26.560, 137.160], ["M9", 26.560, 138.760], ["M9", 26.560, 140.360], ["M9", 32.810, 125.960], ["M9", 32.810, 127.560], ["M9", 32.810, 129.160], ["M9", 32.810, 130.760], ["M9", 32.810, 132.360], ["M9", 32.810, 133.960], ["M9", 32.810, 135.560], ["M9", 32.810, 137.160], ["M9", 32.810, 138.760], ["M9", 32.810, 140.360], ["M9", 39.060, 125.960], ["M9", 39.060, 127.560], ["M9", 39.060, 129.160], ["M9", 39.060, 130.760], ["M9", 39.060, 132.360], ["M9", 39.060, 133.960], ["M9", 39.060, 135.560], ["M9", 39.060, 137.160], ["M9", 39.060, 138.760], ["M9", 39.060, 140.360], ["M9", 76.560, 25.960], ["M9", 76.560, 27.560], ["M9", 76.560, 29.160], ["M9", 76.560, 30.760], ["M9", 76.560, 32.360], ["M9", 76.560, 33.960], ["M9", 76.560, 35.560], ["M9", 76.560, 37.160], ["M9", 76.560, 38.760], ["M9", 76.560, 40.360], ["M9", 82.810, 25.960], ["M9", 82.810, 27.560], ["M9", 82.810, 29.160], ["M9", 82.810, 30.760], ["M9", 82.810, 32.360], ["M9", 82.810, 33.960], ["M9", 82.810, 35.560], ["M9", 82.810, 37.160], ["M9", 82.810, 38.760], ["M9", 82.810, 40.360], ["M9", 89.060, 25.960], ["M9", 89.060, 27.560], ["M9", 89.060, 29.160], ["M9", 89.060, 30.760], ["M9", 89.060, 32.360], ["M9", 89.060, 33.960], ["M9", 89.060, 35.560], ["M9", 89.060, 37.160], ["M9", 89.060, 38.760], ["M9", 89.060, 40.360], ["M9", 76.560, 75.960], ["M9", 76.560, 77.560], ["M9", 76.560, 79.160], ["M9", 76.560, 80.760], ["M9", 76.560, 82.360], ["M9", 76.560, 83.960], ["M9", 76.560, 85.560], ["M9", 76.560, 87.160], ["M9", 76.560, 88.760], ["M9", 76.560, 90.360], ["M9", 82.810, 75.960], ["M9", 82.810, 77.560], ["M9", 82.810, 79.160], ["M9", 82.810, 80.760], ["M9", 82.810, 82.360], ["M9", 82.810, 83.960], ["M9", 82.810, 85.560], ["M9", 82.810, 87.160], ["M9", 82.810, 88.760], ["M9", 82.810, 90.360], ["M9", 89.060, 75.960], ["M9", 89.060, 77.560], ["M9", 89.060, 79.160], ["M9", 89.060, 80.760], ["M9", 89.060, 82.360], ["M9", 89.060, 83.960], ["M9", 89.060, 85.560], ["M9", 89.060, 87.160], ["M9", 89.060, 88.760], ["M9", 89.060, 90.360], ["M9", 76.560, 125.960], ["M9", 76.560, 127.560], ["M9", 76.560, 129.160], ["M9", 76.560, 130.760], ["M9", 76.560, 132.360], ["M9", 76.560, 133.960], ["M9", 76.560, 135.560], ["M9", 76.560, 137.160], ["M9", 76.560, 138.760], ["M9", 76.560, 140.360], ["M9", 82.810, 125.960], ["M9", 82.810, 127.560], ["M9", 82.810, 129.160], ["M9", 82.810, 130.760], ["M9", 82.810, 132.360], ["M9", 82.810, 133.960], ["M9", 82.810, 135.560], ["M9", 82.810, 137.160], ["M9", 82.810, 138.760], ["M9", 82.810, 140.360], ["M9", 89.060, 125.960], ["M9", 89.060, 127.560], ["M9", 89.060, 129.160], ["M9", 89.060, 130.760], ["M9", 89.060, 132.360], ["M9", 89.060, 133.960], ["M9", 89.060, 135.560], ["M9", 89.060, 137.160], ["M9", 89.060, 138.760], ["M9", 89.060, 140.360], ["M9", 126.560, 25.960], ["M9", 126.560, 27.560], ["M9", 126.560, 29.160], ["M9", 126.560, 30.760], ["M9", 126.560, 32.360], ["M9", 126.560, 33.960], ["M9", 126.560, 35.560], ["M9", 126.560, 37.160], ["M9", 126.560, 38.760], ["M9", 126.560, 40.360], ["M9", 132.810, 25.960], ["M9", 132.810, 27.560], ["M9", 132.810, 29.160], ["M9", 132.810, 30.760], ["M9", 132.810, 32.360], ["M9", 132.810, 33.960], ["M9", 132.810, 35.560], ["M9", 132.810, 37.160], ["M9", 132.810, 38.760], ["M9", 132.810, 40.360], ["M9", 139.060, 25.960], ["M9", 139.060, 27.560], ["M9", 139.060, 29.160], ["M9", 139.060, 30.760], ["M9", 139.060, 32.360], ["M9", 139.060, 33.960], ["M9", 139.060, 35.560], ["M9", 139.060, 37.160], ["M9", 139.060, 38.760], ["M9", 139.060, 40.360], ["M9", 126.560, 75.960], ["M9", 126.560, 77.560], ["M9", 126.560, 79.160], ["M9", 126.560, 80.760], ["M9", 126.560, 82.360], ["M9", 126.560, 83.960], ["M9", 126.560, 85.560], ["M9", 126.560, 87.160], ["M9", 126.560, 88.760], ["M9", 126.560, 90.360], ["M9", 132.810, 75.960], ["M9", 132.810, 77.560], ["M9", 132.810, 79.160], ["M9", 132.810, 80.760], ["M9", 132.810, 82.360], ["M9", 132.810, 83.960], ["M9", 132.810, 85.560], ["M9", 132.810, 87.160], ["M9", 132.810, 88.760], ["M9", 132.810, 90.360], ["M9", 139.060, 75.960], ["M9", 139.060, 77.560], ["M9", 139.060, 79.160], ["M9", 139.060, 80.760], ["M9", 139.060, 82.360], ["M9", 139.060, 83.960], ["M9", 139.060, 85.560], ["M9", 139.060, 87.160], ["M9", 139.060, 88.760], ["M9", 139.060, 90.360], ["M9", 126.560, 125.960], ["M9", 126.560, 127.560], ["M9", 126.560, 129.160], ["M9", 126.560, 130.760], ["M9", 126.560, 132.360], ["M9", 126.560, 133.960], ["M9", 126.560, 135.560], ["M9", 126.560, 137.160], ["M9", 126.560, 138.760], ["M9", 126.560, 140.360], ["M9", 132.810, 125.960], ["M9", 132.810, 127.560], ["M9", 132.810, 129.160], ["M9", 132.810, 130.760], ["M9", 132.810, 132.360], ["M9", 132.810, 133.960], ["M9", 132.810, 135.560], ["M9", 132.810, 137.160], ["M9", 132.810, 138.760], ["M9", 132.810, 140.360], ["M9", 139.060, 125.960], ["M9", 139.060, 127.560], ["M9", 139.060, 129.160], ["M9", 139.060, 130.760], ["M9", 139.060, 132.360], ["M9", 139.060, 133.960], ["M9", 139.060, 135.560], ["M9", 139.060, 137.160], ["M9", 139.060, 138.760], ["M9", 139.060, 140.360], ["M9", 176.560, 25.960], ["M9", 176.560, 27.560], ["M9", 176.560, 29.160], ["M9", 176.560, 30.760], ["M9", 176.560, 32.360], ["M9", 176.560, 33.960], ["M9", 176.560, 35.560], ["M9", 176.560, 37.160], ["M9", 176.560, 38.760], ["M9", 176.560, 40.360], ["M9", 182.810, 25.960], ["M9", 182.810, 27.560], ["M9", 182.810, 29.160], ["M9", 182.810, 30.760], ["M9", 182.810, 32.360], ["M9", 182.810, 33.960], ["M9", 182.810, 35.560], ["M9", 182.810, 37.160], ["M9", 182.810, 38.760], ["M9", 182.810, 40.360], ["M9", 189.060, 25.960], ["M9", 189.060, 27.560], ["M9", 189.060, 29.160], ["M9", 189.060, 30.760], ["M9", 189.060, 32.360], ["M9", 189.060, 33.960], ["M9", 189.060, 35.560], ["M9", 189.060, 37.160], ["M9", 189.060, 38.760], ["M9", 189.060, 40.360], ["M9", 176.560, 75.960], ["M9", 176.560, 77.560], ["M9", 176.560, 79.160], ["M9", 176.560, 80.760], ["M9", 176.560, 82.360], ["M9", 176.560, 83.960], ["M9", 176.560, 85.560], ["M9", 176.560, 87.160], ["M9", 176.560, 88.760], ["M9", 176.560, 90.360], ["M9", 182.810, 75.960], ["M9", 182.810, 77.560], ["M9", 182.810, 79.160], ["M9", 182.810, 80.760], ["M9", 182.810, 82.360], ["M9", 182.810, 83.960], ["M9", 182.810, 85.560], ["M9", 182.810, 87.160], ["M9", 182.810, 88.760], ["M9", 182.810, 90.360], ["M9", 189.060, 75.960], ["M9", 189.060, 77.560], ["M9", 189.060, 79.160], ["M9", 189.060, 80.760], ["M9", 189.060, 82.360], ["M9", 189.060, 83.960], ["M9", 189.060, 85.560], ["M9", 189.060, 87.160], ["M9", 189.060, 88.760], ["M9", 189.060, 90.360], ["M9", 176.560, 125.960], ["M9", 176.560, 127.560], ["M9", 176.560, 129.160], ["M9", 176.560, 130.760], ["M9", 176.560, 132.360], ["M9", 176.560, 133.960], ["M9", 176.560, 135.560], ["M9", 176.560, 137.160], ["M9", 176.560, 138.760], ["M9", 176.560, 140.360], ["M9", 182.810, 125.960], ["M9", 182.810, 127.560], ["M9", 182.810, 129.160], ["M9", 182.810, 130.760], ["M9", 182.810, 132.360], ["M9", 182.810, 133.960], ["M9", 182.810, 135.560], ["M9", 182.810, 137.160], ["M9", 182.810, 138.760], ["M9", 182.810, 140.360], ["M9", 189.060, 125.960], ["M9", 189.060, 127.560], ["M9", 189.060, 129.160], ["M9", 189.060, 130.760], ["M9", 189.060, 132.360], ["M9", 189.060, 133.960], ["M9", 189.060, 135.560], ["M9", 189.060, 137.160], ["M9", 189.060, 138.760], ["M9", 189.060, 140.360], ["M9", 226.560, 25.960], ["M9", 226.560, 27.560], ["M9", 226.560, 29.160], ["M9", 226.560, 30.760], ["M9", 226.560, 32.360], ["M9", 226.560, 33.960], ["M9", 226.560, 35.560], ["M9", 226.560, 37.160], ["M9", 226.560, 38.760], ["M9", 226.560, 40.360], ["M9", 232.810, 25.960], ["M9", 232.810, 27.560], ["M9", 232.810, 29.160], ["M9", 232.810, 30.760], ["M9", 232.810, 32.360], ["M9", 232.810, 33.960], ["M9", 232.810, 35.560], ["M9", 232.810, 37.160], ["M9", 232.810, 38.760], ["M9", 232.810, 40.360], ["M9", 239.060, 25.960], ["M9", 239.060, 27.560], ["M9", 239.060, 29.160], ["M9", 239.060, 30.760], ["M9", 239.060, 32.360], ["M9", 239.060, 33.960], ["M9", 239.060, 35.560], ["M9", 239.060, 37.160], ["M9", 239.060, 38.760], ["M9", 239.060, 40.360], ["M9", 226.560, 75.960], ["M9", 226.560, 77.560], ["M9", 226.560, 79.160], ["M9", 226.560, 80.760], ["M9", 226.560, 82.360], ["M9", 226.560, 83.960], ["M9", 226.560, 85.560], ["M9", 226.560, 87.160], ["M9", 226.560, 88.760], ["M9", 226.560, 90.360], ["M9", 232.810, 75.960], ["M9", 232.810, 77.560], ["M9", 232.810, 79.160], ["M9", 232.810, 80.760], ["M9", 232.810, 82.360], ["M9", 232.810, 83.960], ["M9", 232.810, 85.560], ["M9", 232.810, 87.160], ["M9", 232.810, 88.760], ["M9", 232.810, 90.360], ["M9", 239.060, 75.960], ["M9", 239.060, 77.560], ["M9", 239.060, 79.160], ["M9", 239.060, 80.760], ["M9", 239.060, 82.360], ["M9", 239.060, 83.960], ["M9", 239.060, 85.560], ["M9", 239.060, 87.160], ["M9", 239.060, 88.760], ["M9", 239.060, 90.360], ["M9", 226.560, 125.960], ["M9", 226.560, 127.560], ["M9", 226.560, 129.160], ["M9", 226.560, 130.760], ["M9", 226.560, 132.360], ["M9", 226.560, 133.960], ["M9", 226.560, 135.560], ["M9", 226.560, 137.160], ["M9", 226.560, 138.760], ["M9", 226.560, 140.360], ["M9", 232.810, 125.960], ["M9", 232.810, 127.560], ["M9", 232.810, 129.160], ["M9", 232.810, 130.760], ["M9", 232.810, 132.360], ["M9", 232.810, 133.960], ["M9", 232.810, 135.560], ["M9", 232.810, 137.160], ["M9", 232.810, 138.760], ["M9", 232.810, 140.360], ["M9", 239.060, 125.960], ["M9", 239.060, 127.560], ["M9", 239.060, 129.160], ["M9", 239.060, 130.760], ["M9", 239.060, 132.360], ["M9", 239.060, 133.960], ["M9", 239.060, 135.560], ["M9", 239.060, 137.160], ["M9", 239.060, 138.760], ["M9", 239.060, 140.360]]
+sources.VSS = [["M9", 4.685, 2.951], ["M9", 4.685, 4.551], ["M9", 4.685, 6.151], ["M9", 4.685, 7.751], ["M9", 4.685, 9.351], ["M9", 4.685, 10.951], ["M9", 4.685, 12.551], ["M9", 4.685, 14.151], ["M9", 10.935, 2.951], ["M9", 10.935, 4.551], ["M9", 10.935, 6.151], ["M9", 10.935, 7.751], ["M9", 10.935, 9.351], ["M9", 10.935, 10.951], ["M9", 10.935, 12.551], ["M9", 10.935, 14.151], ["M9", 4.685, 50.960], ["M9", 4.685, 52.560], ["M9", 4.685, 54.160], ["M9", 4.685, 55.760], ["M9", 4.685, 57.360], ["M9", 4.685, 58.960], ["M9", 4.685, 60.560], ["M9", 4.685, 62.160], ["M9", 4.685, 63.760], ["M9", 4.685, 65.360], ["M9", 10.935, 50.960], ["M9", 10.935, 52.560], ["M9", 10.935, 54.160], ["M9", 10.935, 55.760], ["M9", 10.935, 57.360], ["M9", 10.935, 58.960], ["M9", 10.935, 60.560], ["M9", 10.935, 62.160], ["M9", 10.935, 63.760], ["M9", 10.935, 65.360], ["M9", 4.685, 100.960], ["M9", 4.685, 102.560], ["M9", 4.685, 104.160], ["M9", 4.685, 105.760], ["M9", 4.685, 107.360], ["M9", 4.685, 108.960], ["M9", 4.685, 110.560], ["M9", 4.685, 112.160], ["M9", 4.685, 113.760], ["M9", 4.685, 115.360], ["M9", 10.935, 100.960], ["M9", 10.935, 102.560], ["M9", 10.935, 104.160], ["M9", 10.935, 105.760], ["M9", 10.935, 107.360], ["M9", 10.935, 108.960], ["M9", 10.935, 110.560], ["M9", 10.935, 112.160], ["M9", 10.935, 113.760], ["M9", 10.935, 115.360], ["M9", 4.685, 150.960], ["M9", 4.685, 152.560], ["M9", 4.685, 154.160], ["M9", 4.685, 155.760], ["M9", 4.685, 157.360], ["M9", 4.685, 158.960], ["M9", 4.685, 160.560], ["M9", 4.685, 162.160], ["M9", 10.935, 150.960], ["M9", 10.935, 152.560], ["M9", 10.935, 154.160], ["M9", 10.935, 155.760], ["M9", 10.935, 157.360], ["M9", 10.935, 158.960], ["M9", 10.935, 160.560], ["M9", 10.935, 162.160], ["M9", 54.685, 2.951], ["M9", 54.685, 4.551], ["M9", 54.685, 6.151], ["M9", 54.685, 7.751], ["M9", 54.685, 9.351], ["M9", 54.685, 10.951], ["M9", 54.685, 12.551], ["M9", 54.685, 14.151], ["M9", 60.935, 2.951], ["M9", 60.935, 4.551], ["M9", 60.935, 6.151], ["M9", 60.935, 7.751], ["M9", 60.935, 9.351], ["M9", 60.935, 10.951], ["M9", 60.935, 12.551], ["M9", 60.935, 14.151], ["M9", 54.685, 50.960], ["M9", 54.685, 52.560], ["M9", 54.685, 54.160], ["M9", 54.685, 55.760], ["M9", 54.685, 57.360], ["M9", 54.685, 58.960], ["M9", 54.685, 60.560], ["M9", 54.685, 62.160], ["M9", 54.685, 63.760], ["M9", 54.685, 65.360], ["M9", 60.935, 50.960], ["M9", 60.935, 52.560], ["M9", 60.935, 54.160], ["M9", 60.935, 55.760], ["M9", 60.935, 57.360], ["M9", 60.935, 58.960], ["M9", 60.935, 60.560], ["M9", 60.935, 62.160], ["M9", 60.935, 63.760], ["M9", 60.935, 65.360], ["M9", 54.685, 100.960], ["M9", 54.685, 102.560], ["M9", 54.685, 104.160], ["M9", 54.685, 105.760], ["M9", 54.685, 107.360], ["M9", 54.685, 108.960], ["M9", 54.685, 110.560], ["M9", 54.685, 112.160], ["M9", 54.685, 113.760], ["M9", 54.685, 115.360], ["M9", 60.935, 100.960], ["M9", 60.935, 102.560], ["M9", 60.935, 104.160], ["M9", 60.935, 105.760], ["M9", 60.935, 107.360], ["M9", 60.935, 108.960], ["M9", 60.935, 110.560], ["M9", 60.935, 112.160], ["M9", 60.935, 113.760], ["M9", 60.935, 115.360], ["M9", 54.685, 150.960], ["M9", 54.685, 152.560], ["M9", 54.685, 154.160], ["M9", 54.685, 155.760], ["M9", 54.685, 157.360], ["M9", 54.685, 158.960], ["M9", 54.685, 160.560], ["M9", 54.685, 162.160], ["M9", 60.935, 150.960], ["M9", 60.935, 152.560], ["M9", 60.935, 154.160], ["M9", 60.935, 155.760], ["M9", 60.935, 157.360], ["M9", 60.935, 158.960], ["M9", 60.935, 160.560], ["M9", 60.935, 162.160], ["M9", 104.685, 2.951], ["M9", 104.685, 4.551], ["M9", 104.685, 6.151], ["M9", 104.685, 7.751], ["M9", 104.685, 9.351], ["M9", 104.685, 10.951], ["M9", 104.685, 12.551], ["M9", 104.685, 14.151], ["M9", 110.935, 2.951], ["M9", 110.935, 4.551], ["M9", 110.935, 6.151], ["M9", 110.935, 7.751], ["M9", 110.935, 9.351], ["M9", 110.935, 10.951], ["M9", 110.935, 12.551], ["M9", 110.935, 14.151], ["M9", 104.685, 50.960], ["M9", 104.685, 52.560], ["M9", 104.685, 54.160], ["M9", 104.685, 55.760], ["M9", 104.685, 57.360], ["M9", 104.685, 58.960], ["M9", 104.685, 60.560], ["M9", 104.685, 62.160], ["M9", 104.685, 63.760], ["M9", 104.685, 65.360], ["M9", 110.935, 50.960], ["M9", 110.935, 52.560], ["M9", 110.935, 54.160], ["M9", 110.935, 55.760], ["M9", 110.935, 57.360], ["M9", 110.935, 58.960], ["M9", 110.935, 60.560], ["M9", 110.935, 62.160], ["M9", 110.935, 63.760], ["M9", 110.935, 65.360], ["M9", 104.685, 100.960], ["M9", 104.685, 102.560], ["M9", 104.685, 104.160], ["M9", 104.685, 105.760], ["M9", 104.685, 107.360], ["M9", 104.685, 108.960], ["M9", 104.685, 110.560], ["M9", 104.685, 112.160], ["M9", 104.685, 113.760], ["M9", 104.685, 115.360], ["M9", 110.935, 100.960], ["M9", 110.935, 102.560], ["M9", 110.935, 104.160], ["M9", 110.935, 105.760], ["M9", 110.935, 107.360], ["M9", 110.935, 108.960], ["M9", 110.935, 110.560], ["M9", 110.935, 112.160], ["M9", 110.935, 113.760], ["M9", 110.935, 115.360], ["M9", 104.685, 150.960], ["M9", 104.685, 152.560], ["M9", 104.685, 154.160], ["M9", 104.685, 155.760], ["M9", 104.685, 157.360], ["M9", 104.685, 158.960], ["M9", 104.685, 160.560], ["M9", 104.685, 162.160], ["M9", 110.935, 150.960], ["M9", 110.935, 152.560], ["M9", 110.935, 154.160], ["M9", 110.935, 155.760], ["M9", 110.935, 157.360], ["M9", 110.935, 158.960], ["M9", 110.935, 160.560], ["M9", 110.935, 162.160], ["M9", 154.685, 2.951], ["M9", 154.685, 4.551], ["M9", 154.685, 6.151], ["M9", 154.685, 7.751], ["M9", 154.685, 9.351], ["M9", 154.685, 10.951], ["M9", 154.685, 12.551], ["M9", 154.685, 14.151], ["M9", 160.935, 2.951], ["M9", 160.935, 4.551], ["M9", 160.935, 6.151], ["M9", 160.935, 7.751], ["M9", 160.935, 9.351], ["M9", 160.935, 10.951], ["M9", 160.935, 12.551], ["M9", 160.935, 14.151], ["M9", 154.685, 50.960], ["M9", 154.685, 52.560], ["M9", 154.685, 54.160], ["M9", 154.685, 55.760], ["M9", 154.685, 57.360], ["M9", 154.685, 58.960], ["M9", 154.685, 60.560], ["M9", 154.685, 62.160], ["M9", 154.685, 63.760], ["M9", 154.685, 65.360], ["M9", 160.935, 50.960], ["M9", 160.935, 52.560], ["M9", 160.935, 54.160], ["M9", 160.935, 55.760], ["M9", 160.935, 57.360], ["M9", 160.935, 58.960], ["M9", 160.935, 60.560], ["M9", 160.935, 62.160], ["M9", 160.935, 63.760], ["M9", 160.935, 65.360], ["M9", 154.685, 100.960], ["M9", 154.685, 102.560], ["M9", 154.685, 104.160], ["M9", 154.685, 105.760], ["M9", 154.685, 107.360], ["M9", 154.685, 108.960], ["M9", 154.685, 110.560], ["M9", 154.685, 112.160], ["M9", 154.685, 113.760], ["M9", 154.685, 115.360], ["M9", 160.935, 100.960], ["M9", 160.935, 102.560], ["M9", 160.935, 104.160], ["M9", 160.935, 105.760], ["M9", 160.935, 107.360], ["M9", 160.935, 108.960], ["M9", 160.935, 110.560], ["M9", 160.935, 112.160], ["M9", 160.935, 113.760], ["M9", 160.935, 115.360], ["M9", 154.685, 150.960], ["M9", 154.685, 152.560], ["M9", 154.685, 154.160], ["M9", 154.685, 155.760], ["M9", 154.685, 157.360], ["M9", 154.685, 158.960], ["M9", 154.685, 160.560], ["M9", 154.685, 162.160], ["M9", 160.935, 150.960], ["M9", 160.935, 152.560], ["M9", 160.935, 154.160], ["M9", 160.935, 155.760], ["M9", 160.935, 157.360], ["M9", 160.935, 158.960], ["M9", 160.935, 160.560], ["M9", 160.935, 162.160], ["M9", 204.685, 2.951], ["M9", 204.685, 4.551], ["M9", 204.685, 6.151], ["M9", 204.685, 7.751], ["M9", 204.685, 9.351], ["M9", 204.685, 10.951], ["M9", 204.685, 12.551], ["M9", 204.685, 14.151], ["M9", 210.935, 2.951], ["M9", 210.935, 4.551], ["M9", 210.935, 6.151], ["M9", 210.935, 7.751], ["M9", 210.935, 9.351], ["M9", 210.935, 10.951], ["M9", 210.935, 12.551], ["M9", 210.935, 14.151], ["M9", 204.685, 50.960], ["M9", 204.685, 52.560], ["M9", 204.685, 54.160], ["M9", 204.685, 55.760], ["M9", 204.685, 57.360], ["M9", 204.685, 58.960], ["M9", 204.685, 60.560], ["M9", 204.685, 62.160], ["M9", 204.685, 63.760], ["M9", 204.685, 65.360], ["M9", 210.935, 50.960], ["M9", 210.935, 52.560], ["M9", 210.935, 54.160], ["M9", 210.935, 55.760], ["M9", 210.935, 57.360], ["M9", 210.935, 58.960], ["M9", 210.935, 60.560], ["M9", 210.935, 62.160], ["M9", 210.935, 63.760], ["M9", 210.935, 65.360], ["M9", 204.685, 100.960], ["M9", 204.685, 102.560], ["M9", 204.685, 104.160], ["M9", 204.685, 105.760], ["M9", 204.685, 107.360], ["M9", 204.685, 108.960], ["M9", 204.685, 110.560], ["M9", 204.685, 112.160], ["M9", 204.685, 113.760], ["M9", 204.685, 115.360], ["M9", 210.935, 100.960], ["M9", 210.935, 102.560], ["M9", 210.935, 104.160], ["M9", 210.935, 105.760], ["M9", 210.935, 107.360], ["M9", 210.935, 108.960], ["M9", 210.935, 110.560], ["M9", 210.935, 112.160], ["M9", 210.935, 113.760], ["M9", 210.935, 115.360], ["M9", 204.685, 150.960], ["M9", 204.685, 152.560], ["M9", 204.685, 154.160], ["M9", 204.685, 155.760], ["M9", 204.685, 157.360], ["M9", 204.685, 158.960], ["M9", 204.685, 160.560], ["M9", 204.685, 162.160], ["M9", 210.935, 150.960], ["M9", 210.935, 152.560], ["M9", 210.935, 154.160], ["M9", 210.935, 155.760], ["M9", 210.935, 157.360], ["M9", 210.935, 158.960], ["M9", 210.935, 160.560], ["M9", 210.935, 162.160], ["M9", 254.685, 2.951], ["M9", 254.685, 4.551], ["M9", 254.685, 6.151], ["M9", 254.685, 7.751], ["M9", 254.685, 9.351], ["M9", 254.685, 10.951], ["M9", 254.685, 12.551], ["M9", 254.685, 14.151], ["M9", 260.935, 2.951], ["M9", 260.935, 4.551], ["M9", 260.935, 6.151], ["M9", 260.935, 7.751], ["M9", 260.935, 9.351], ["M9", 260.935, 10.951], ["M9", 260.935, 12.551], ["M9", 260.935, 14.151], ["M9", 254.685, 50.960], ["M9", 254.685, 52.560], ["M9", 254.685, 54.160], ["M9", 254.685, 55.760], ["M9", 254.685, 57.360], ["M9", 254.685, 58.960], ["M9", 254.685, 60.560], ["M9", 254.685, 62.160], ["M9", 254.685, 63.760], ["M9", 254.685, 65.360], ["M9", 260.935, 50.960], ["M9", 260.935, 52.560], ["M9", 260.935, 54.160], ["M9", 260.935, 55.760], ["M9", 260.935, 57.360], ["M9", 260.935, 58.960], ["M9", 260.935, 60.560], ["M9", 260.935, 62.160], ["M9", 260.935, 63.760], ["M9", 260.935, 65.360], ["M9", 254.685, 100.960], ["M9", 254.685, 102.560], ["M9", 254.685, 104.160], ["M9", 254.685, 105.760], ["M9", 254.685, 107.360], ["M9", 254.685, 108.960], ["M9", 254.685, 110.560], ["M9", 254.685, 112.160], ["M9", 254.685, 113.760], ["M9", 254.685, 115.360], ["M9", 260.935, 100.960], ["M9", 260.935, 102.560], ["M9", 260.935, 104.160], ["M9", 260.935, 105.760], ["M9", 260.935, 107.360], ["M9", 260.935, 108.960], ["M9", 260.935, 110.560], ["M9", 260.935, 112.160], ["M9", 260.935, 113.760], ["M9", 260.935, 115.360], ["M9", 254.685, 150.960], ["M9", 254.685, 152.560], ["M9", 254.685, 154.160], ["M9", 254.685, 155.760], ["M9", 254.685, 157.360], ["M9", 254.685, 158.960], ["M9", 254.685, 160.560], ["M9", 254.685, 162.160], ["M9", 260.935, 150.960], ["M9", 260.935, 152.560], ["M9", 260.935, 154.160], ["M9", 260.935, 155.760], ["M9", 260.935, 157.360], ["M9", 260.935, 158.960], ["M9", 260.935, 160.560], ["M9", 260.935, 162.160]]
