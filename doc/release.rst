@@ -59,44 +59,55 @@ Runs
 ----
 
 The release rests on one whole sign-off run of each revision at the release
-commit. The latest are runs 18 and 19, one ``make signoff`` in a clean
-clone; neither signed off, so these notes stay a draft and release 1.0 is
-not made.
+commit. The latest ``make signoff`` from an empty build folder is runs 21
+and 22, whose stage inputs equal those of 67c220f by hash (the clone was
+brought forward by ``git pull`` twice, recorded in Izola-ACL runs, Closure).
 
-================================  ===========  ===========  ===========================
+================================  ===========  ===========  ================================
 Revision                          Commit       Run          Verdict
-================================  ===========  ===========  ===========================
-base (``izola_acl``)              d81131c      18           SIGNOFF FAIL (26 passed)
-rule logging (``izola_acl_log``)  d81131c      19           SIGNOFF OPEN (27 passed)
-================================  ===========  ===========  ===========================
+================================  ===========  ===========  ================================
+base (``izola_acl``)              67c220f      21           SIGNOFF PASS (29 passed)
+rule logging (``izola_acl_log``)  67c220f      22           SIGNOFF FAIL (26 passed)
+================================  ===========  ===========  ================================
 
-``signoff run --release`` has not been run: with open items it cannot pass.
+The logging revision failed on three pins over the slew limit, left by the
+ECO's slew repair, and on pending rows that its own run showed to be stale
+(clock-pin slew at TT passed at 57.2 ps) and figures missing from
+``runs/signoff.csv``. The ECO is fixed in 90e5afe; the logging revision's
+fill step and sign-off were run again on it as run 23 (see Izola-ACL runs).
+The base revision's fill step has not been run with 90e5afe's ECO, so a
+``make signoff`` at the head redoes it.
+
+Release 1.0 is not made: the logging revision has no SIGNOFF PASS from the
+release run, and utilization is under its target in both revisions.
+``signoff run --release`` has not been run.
 
 Open items
 ----------
 
 The open items of the release are the rows of ``signoff/pending`` in the
-release commit. After runs 18 and 19 they are:
+release commit, and the logging revision's sign-off:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Row
+   * - Item
      - Figure
-   * - ``izola_acl:clocks:slew/*/TT``
-     - 85.2 ps against 60 ps at 45 of 10,289 clock pins, on leaf buffers
-       of gated subtrees that the tree builder left up to 68 um from their
-       registers. The clock tree step moves them since 5246c8c; not yet
-       routed.
-   * - ``izola_acl_log:clocks:slew/*/TT``
-     - 96.4 ps against 60 ps at 124 of 10,962 clock pins, same cause.
-   * - ``izola_acl:electrical:slew/*/FF``
-     - 322.5 ps against 320 ps at 22 pins on two BUFx10 nets, after the
-       ECO's re-route; the ECO has no repair after its re-route.
+   * - Logging revision, slew at SS, TT and FF (run 22)
+     - 3 pins at 361.6 ps against 320 ps: an HB1xp67 delay cell that the
+       ECO's ``repair_design`` used as a wire repeater. Fixed in 90e5afe
+       (run 23).
    * - ``utilization``
-     - 41.4% against 44% (base) and 43.9% against 48% (logging) in the
-       frozen outline.
+     - 41.5% against 44% (base, run 21) and 43.9% against 48% (logging,
+       run 22), each within one point, in the frozen outline. Cells are not
+       padded.
    * - ``floorplan-check``
      - Logging revision: 16 chains of 685 and 686 flops, outside the
-       check's band of 540 to 660.
+       check's band of 540 to 660, which was taken from the architecture's
+       16 chains of about 600 counted for the base revision.
+   * - IR drop feed points
+     - Run 21 took the base revision's IR drop (0.99%) with feed points
+       written in run 7's outline, and run 22 the logging revision's
+       (0.73%) with ideal supplies over its M9 pins. Both configurations
+       carry the frozen outline's feed points since 305d75d.

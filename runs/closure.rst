@@ -268,3 +268,95 @@ clock-pin slew it gives at sign-off is not known.
 whose figures equal those of the whole runs. The logging revision's
 ``timed_endpoints``, ``exceptions`` and ``excepted_endpoints`` are not in it,
 since their checks were not in that run.
+
+Release make signoff (runs 21 to 23)
+------------------------------------
+
+Run 21 (base) and run 22 (logging) are one ``make signoff`` in a fresh clone
+of 679869a with an empty build folder, both revisions side by side, 7
+threads for detailed routing. The clone was brought forward by ``git pull``
+twice: to 3adbc03 during placement (the ECO's slew repair, used from the
+fill step on) and to 67c220f before sign-off (pending rows, documents and
+the hand-off's port budget table). Every stage ran on inputs whose hashes
+equal those of 67c220f. Figures from the flow's logs::
+
+    base, clock tree       setup +38.9 ps, hold +13.9 ps (as run 20)
+    base, global route     0 overflow (26.59%), 411 hold buffers
+    base, detailed route   0 violations, 1:03:25 (peak 14.0 GB)
+    base, ECO              Routed design: setup WNS 23.0 ps, TNS 0.0 ps, hold WNS -6.2 ps, TNS -18.6 ps
+                           Routed design: 0 slew and 0 capacitance violations
+                           [INFO RSZ-0034] Found 19 slew violations.
+                           [INFO RSZ-0038] Inserted 19 buffers in 17 nets.
+                           [INFO RSZ-0032] Inserted 50 hold buffers.
+                           [INFO FLW-0891] 165 cells changed, 61334 nets to route again.
+                           After the ECO: setup WNS 28.1 ps, TNS 0.0 ps, hold WNS 9.4 ps, TNS 0.0 ps
+                           After the ECO: 0 slew and 0 capacitance violations
+    logging, clock tree    setup +37.0 ps, hold +14.6 ps
+    logging, global route  0 overflow (27.16%), 550 hold buffers
+    logging, ECO           Routed design: setup WNS 44.2 ps, TNS 0.0 ps, hold WNS 0.9 ps, TNS 0.0 ps
+                           [INFO RSZ-0038] Inserted 22 buffers in 16 nets.
+                           [INFO RSZ-0032] Inserted 22 hold buffers.
+                           After the ECO: setup WNS 20.1 ps, TNS 0.0 ps, hold WNS 9.6 ps, TNS 0.0 ps
+                           After the ECO: 3 slew and 0 capacitance violations
+
+The ECO's slew repair (``repair_design`` with the flow's margins of 20% on
+slew and 10% on capacitance, now run in every ECO round) found 19 nets in
+the base revision within the margin that the routed design did not break,
+and the re-routed base design has no slew violation, where run 18 had 22
+pins at 322.5 ps.
+
+Before the ECO, ``signoff run`` of only ``electrical`` and ``clocks`` on
+each routed design (a copy of the configuration pointing at
+``5_route.odb``) passed every item but the pending rows of runs 18 and 19,
+which it asked to remove: clock-pin slew at TT read 44.5 ps (base) and
+57.1 ps (logging) against 60 ps, where runs 18 and 19 read 85.2 and
+96.4 ps. The leaf buffers that the clock tree step now moves to their
+registers (run 20) removed the long leaf wires. A scratch OpenSTA session
+with the TT libraries and the ECO's own extraction gave the same 57.136 ps
+on the logging design, and after the ECO 43.8 ps (base) and 57.2 ps
+(logging). The pending rows of both revisions' clock slew and of the base's
+slew were taken out before sign-off (67c220f, 16a96f5).
+
+Sign-off of the base revision::
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its own checks all passed but utilization: floorplan check, SLVT share
+10.9%, shift timing on every scan flop at SS and FF, port registers 27.0 ps
+of skew at SS (insertion 475.0 ps) and 24.2 ps at FF (267.2 ps), scan shift
+through 16 chains of 643 and 644 flops (1,055 bits, 0 mismatches), and the
+four-state run of the RTL and the netlist. Utilization read 41.5% (8,781
+um2 of cells) against 44% within one point.
+
+Sign-off of the logging revision::
+
+    SIGNOFF FAIL izola_acl_log (not signed off): 26 passed; failed: clocks, electrical, record; ...
+      fail slew/func/SS: 3 pins over; worst _43927_/A 0.3616 ns (at most 0.32), wire17620/A 0.3604 ns (at most 0.32)
+      fail pending/slew/func/TT: nothing fails under the pending row izola_acl_log:clocks:slew/func/TT: remove the row
+      fail listed: 3 figures are not in runs/signoff.csv (--record writes them): excepted_endpoints, exceptions, timed_endpoints
+      fail setup_slack_ns: 0.020133, recorded as 0.045181 (within 0.0188)
+
+The clock rows had been taken out (16a96f5) after its sign-off had started.
+The three slew pins sit on one net of the ECO: ``wire17621``, an
+``HB1xp67_ASAP7_75t_L`` at (203.9, 68.0) um that did not exist in the
+routed design before the ECO. The ECO freed the kit's delay cells for its
+hold repair before it ran ``repair_design``, which then took a delay cell as
+a wire repeater. Since 90e5afe the delay cells are freed only after
+``repair_design`` and the setup repair, as in the clock tree step. The
+setup slack fell from +44.2 ps before the ECO to +20.1 ps after it, which
+the record check judged against run 19's +45.2 ps.
+
+Its own checks: SLVT share 12.7%, shift timing, port registers 39.4 ps of
+skew at SS (insertion 425.5 ps) and 21.6 ps at FF (245.6 ps), scan shift
+through 16 chains of 685 and 686 flops and the four-state runs passed;
+utilization read 43.9% (9,288 um2) against 48%, and the floorplan check
+failed on the chain band as in runs 15 and 19.
+
+Both configurations took their IR drop from feed points that no longer
+matched the design: the base revision's were written by
+``bump_sources.py`` on run 7's database (the outline before the freeze),
+and the logging revision's configuration had none, so its 0.73% is with
+ideal supplies over its 42 M9 pins. The script gives the same points on
+runs 21 and 22 (three straps under each pad); both configurations carry
+them since 305d75d, with the 256x256 maps' ``macro_mw`` that the logging
+configuration also lacked.

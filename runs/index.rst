@@ -30,6 +30,8 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 18   2026-12-22  d81131c  GDS, sign-off     +22.4     0       +7.5    0         0      8,585     `closure`_ (base)
 19   2026-12-22  d81131c  GDS, sign-off     +45.2     0       +6.0    0         0      9,105     `closure`_ (logging)
 20   2026-12-22  5246c8c  clock tree        +38.9     0       +13.9   n/a       n/a    n/a       `closure`_ (base)
+21   2026-12-22  67c220f  GDS, sign-off     +28.1     0       +9.4    0         0      8,597     `closure`_ (base)
+22   2026-12-22  67c220f  GDS, sign-off     +20.1     0       +9.1    0         0      9,104     `closure`_ (logging)
 ===  ==========  =======  ================  ========  ======  ======  ========  =====  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
@@ -44,8 +46,9 @@ with slack from the flow's own estimate after the stage's repair; runs 9 to
 with the flow's own estimate; run 17 had the chain-end change of 901639b
 uncommitted, run 20 the leaf-buffer change of 5246c8c. Runs 18 and 19 are one
 ``make signoff`` in a clean clone; their slack and hold are sign-off's (setup
-at SS, hold at FF), their area is sign-off's cell area. n/a marks a figure
-that the stage does not give.
+at SS, hold at FF), their area is sign-off's cell area. Runs 21 and 22 are
+one ``make signoff`` from an empty build folder, with the same readings.
+n/a marks a figure that the stage does not give.
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst

@@ -13,52 +13,60 @@ revision (`IZOLA_RULE_LOG`).
 
 ![Routed base revision: the macro wall along the north edge with its channels, the bucket and class-map macros on the south edge, cell density in blue, the clock tree in red, header pins on the west and east edges](doc/images/izola_acl_routed.png)
 
-The picture is drawn from run 18's final database by
+The picture is drawn from run 21's final database by
 `flow/scripts/layout_picture.py` (`make picture`); the logging revision's is
-`doc/images/izola_acl_log_routed.png` (run 19).
+`doc/images/izola_acl_log_routed.png` (run 19; not drawn again).
 
-**Status: not signed off.** Both revisions are routed to GDS in the frozen
-outline (die 266.652 x 166.32 um) by one `make signoff` in a clean clone
-(runs 18 and 19, commit d81131c). Sign-off passes 26 checks of the base
-revision and 27 of the logging revision, among them slack at every corner
-and mode, routing, DRC, LVS, gate simulation, equivalence, power, IR and
-port skew. It misses clock-pin slew at TT in both revisions (85.2 ps and
-96.4 ps against 60 ps, at leaf buffers of gated subtrees that the tree
-builder left far from their registers) and slew at FF at 22 pins of the
-base revision (322.5 ps against 320 ps, after the ECO's re-route). The fix
-for the clock-pin slew is in the flow since 5246c8c and has been run only
-to the clock tree step (run 20). Utilization is under its target in the
-frozen outline. Every open item is listed with its figure in
-`signoff/pending`. The pins of both revisions are identical by the
-project's comparison.
+**Status: the base revision is signed off; the logging revision is not,
+and release 1.0 is not made.** One `make signoff` from an empty build folder
+(runs 21 and 22; stage inputs equal to commit 67c220f by hash) gave
+`SIGNOFF PASS izola_acl: 29 passed` for the base revision, with setup
++28.1 ps at SS, hold +9.4 ps at FF and clock-pin slew 43.8 ps at TT. The
+logging revision failed sign-off on three pins at 361 ps against the 320 ps
+slew limit: the ECO's new slew repair had the kit's delay cells free and
+used one as a wire repeater. That is fixed in 90e5afe; the logging
+revision's ECO, final stage and sign-off were being run again on it (run
+23) when these figures were written. Utilization is under its target in
+both revisions in the frozen outline (cells are not padded), and the
+logging revision's scan chains (685 and 686 flops) lie outside the floorplan
+check's band of 540 to 660 taken from the architecture's "about 600". Every
+open item is in `signoff/pending` with its figure. The pins of both
+revisions are identical by the project's comparison.
 
 ## Targets and results
 
-Figures name the run (see `runs/index.rst`) and the commit they come from.
-Sign-off figures are from `signoff run signoff/izola_acl.toml`.
+Figures name the run (see `runs/index.rst`). Runs 21 and 22 are one
+`make signoff` whose stage inputs equal commit 67c220f; sign-off figures
+are from `signoff run signoff/NAME.toml`.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Base, run 21 | Logging, run 22 |
 | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +22.4 ps (logging +45.2 ps) | runs 18, 19, d81131c |
-| Hold at SS, TT and FF | slack >= 0 | +7.5 ps at FF (logging +6.0 ps) | runs 18, 19, d81131c |
-| Shift mode, 100 MHz | slack >= 0 | setup +7,978 ps at SS, hold +7.5 ps at FF | run 18, d81131c |
-| Clock-pin slew at TT | at most 60 ps | 85.2 ps at 45 pins (logging 96.4 ps at 124): open | runs 18, 19, d81131c |
-| Slew, capacitance | Liberty's limits | 22 pins at 322.5 ps against 320 ps at FF (logging: pass): open | runs 18, 19, d81131c |
-| Port-register skew | 5% of the period (47.05 ps) | sign-off: pass; own check 35.6 ps SS, 28.8 ps FF | run 18, d81131c |
-| Throughput | 1,060 M lookups/s | 1,000 lookups per 1,000 cycles, 1,062.7 M/s | run 18, d81131c |
-| Latency | at most 14 cycles, equal for every slot | 12 cycles in every run | run 18, d81131c |
-| Cells | about 50,000 | 49,536 at synthesis (logging 52,535) | run 18, d81131c |
-| Utilization (cells over core less macros) | 44% (logging 48%) | 41.4% (logging 43.9%): open | runs 18, 19, d81131c |
-| SLVT share | at most 32% of instances | 10.9% (logging 12.7%) | runs 18, 19, d81131c |
-| Static IR drop | 2% per rail | 0.90% (logging 0.61%), bumps on a 50 um pitch | runs 18, 19, d81131c |
-| Power, workload | about 100 mW (estimate) | 81.1 mW, of which macros 43.2 mW | run 18, d81131c |
-| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | runs 18, 19, d81131c |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | run 18, d81131c |
-| Coverage | 90% lines and branches | 100% (222 lines), 100% (89 branches) | run 18, d81131c |
-| Scan | 16 chains, full scan | 16 chains of 643 and 644 flops shift end to end (logging 685, 686) | runs 18, 19 netlists, tracer after d81131c |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | FAIL: 26 passed; electrical (3 pins), clocks and record (stale rows) |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +28.1 ps | +20.1 ps |
+| Hold at SS, TT and FF | slack >= 0 | +9.4 ps at FF | +9.1 ps at FF |
+| Shift mode, 100 MHz | slack >= 0 | setup +8,004 ps at SS, hold +9.4 ps at FF | setup +8,402 ps, hold +9.6 ps |
+| Clock-pin slew at TT | at most 60 ps | 43.8 ps | 57.2 ps |
+| Slew, capacitance | Liberty's limits | pass (worst 298 ps at SS) | 3 pins at 361.6 ps against 320 ps: open |
+| Port-register skew | 5% of the period (47.05 ps) | sign-off: pass; own check 27.0 ps SS, 24.2 ps FF | sign-off: pass; own check 39.4 ps SS, 21.6 ps FF |
+| Throughput | 1,060 M lookups/s | 1,000 lookups per 1,000 cycles, 1,062.7 M/s | 1,062.7 M/s |
+| Latency | at most 14 cycles, equal for every slot | 12 cycles in every run | 12 cycles |
+| Cells | about 50,000 (logging about 54,000) | 49,536 at synthesis | 52,535 at synthesis |
+| Utilization (cells over core less macros) | 44% (logging 48%), within one point | 41.5%: open | 43.9%: open |
+| SLVT share | at most 32% of instances | 10.9% | 12.7% |
+| Static IR drop | 2% per rail | 0.99%, bumps on a 50 um pitch (feed points of run 7's outline) | 0.73%, ideal supplies over the M9 pins (no feed points in its configuration then) |
+| Power, workload | about 100 mW (estimate) | 80.9 mW, of which macros 43.2 mW | 81.6 mW |
+| Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0, pass, pass |
+| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 100%, 100% |
+| Coverage | 90% lines and branches | 100% (222 lines), 100% (89 branches) | 100%, 100% |
+| Scan | 16 chains, full scan | 16 chains of 643 and 644 flops shift end to end | 16 chains of 685 and 686 flops shift end to end; floorplan check's band: open |
+
+The IR figures above rest on the feed points that each configuration held
+in runs 21 and 22. Since 305d75d both configurations carry the feed points
+that `flow/scripts/bump_sources.py` writes on the frozen outline's grid
+(three straps under each pad, where run 7's outline gave two).
 
 In run 7, each macro drew at least the specification's read power in the
-workload (not read again for runs 18 and 19):
+workload (not read again since):
 the ten 256x128 and 256x64 macros 3.02 to 3.07 mW, the class maps 3.22 and
 3.24 mW, the rule maps 3.02 mW plus the 0.14 mW that `power.macro_mw` adds
 to reach 3.0 mW from their clock pins alone. These SRAM figures rest on the
@@ -90,9 +98,10 @@ SLVT share, setup and hold checks on every scan flop in shift mode, clock
 skew and insertion delay at the port registers at SS and FF, a scan shift
 simulation through all 16 chains, and the four-state run of the RTL and the
 netlist. It then builds the hand-off views with their port check, the pin
-comparison of the two revisions and the pin table (`make hand-off`). Runs
-18 and 19 took about four and a half hours on 15 cores (detailed routing
-about 65 minutes and the ECO's re-route about 70 minutes a revision). CI
+comparison of the two revisions, the pin table and the port budget table
+(`make hand-off`). Runs 21 and 22 took about four hours to the
+end of sign-off on 15 cores (detailed routing about 65 minutes and the
+ECO's re-route about 70 minutes a revision). CI
 (`.ci/run`) took 18 minutes on a fresh clone with an empty HOME at 901639b,
 beside the clean run.
 
