@@ -101,7 +101,7 @@ The generated SDC files of the views restate these budgets against the clock
 at the pin, so each number includes the insertion delay of its corner. STA
 takes the late arrival for maximum delays and the early one for minimum
 delays, and so do these files. All figures below are in ps and come from
-the views of run 18 (base) and run 19 (rule logging); the table is generated
+the views of run 21 (base) and run 22 (rule logging); the table is generated
 from those SDC files by ``tools/port_budget_table.py`` (``make hand-off``).
 
 .. include:: port_budgets.rst
@@ -171,8 +171,8 @@ in the chains.
 =========  =====  ==================================  ======
 Chains     Flops  ``scan_out`` after a full load      Run
 =========  =====  ==================================  ======
-0 to 14    643    complement of what ``scan_in`` fed  run 18
-15         644    what ``scan_in`` fed                run 18
+0 to 14    643    complement of what ``scan_in`` fed  run 21
+15         644    what ``scan_in`` fed                run 21
 =========  =====  ==================================  ======
 
 ``SDFH`` has only a QN output, so every flop inverts the bit it passes on.
@@ -181,9 +181,9 @@ complement of its input, and neighbouring flops hold opposite polarities.
 The pattern generator must take each flop's polarity from the delivered
 netlist. A full load takes as many ``scan_clk`` cycles as the longest chain
 has flops. Each chain starts at a header input register and ends at a header
-output register. The netlists of runs 18 and 19 shift a random pattern
+output register. The netlists of runs 21 and 22 shift a random pattern
 through all 16 chains in simulation with no mismatch; the logging revision's
-chains hold 685 and 686 flops.
+chains hold 685 (14 chains) and 686 flops (chains 7 and 15).
 
 Power
 -----
@@ -206,12 +206,18 @@ routed database with ``flow/scripts/bump_sources.py`` (``--pitch``,
 ====================================  ========  ================  ======
 Figure                                Limit     Measured          Run
 ====================================  ========  ================  ======
-Power, workload, TT, base revision              81.1 mW           run 18
-of which the 14 SRAM macros                     43.2 mW           run 18
-Static IR drop, worse rail            2%        0.90%             run 18
-Power, workload, rule logging                   81.8 mW           run 19
-Static IR drop, rule logging          2%        0.61%             run 19
+Power, workload, TT, base revision              80.9 mW           run 21
+of which the 14 SRAM macros                     43.2 mW           run 21
+Static IR drop, worse rail            2%        0.99%             run 21
+Power, workload, rule logging                   81.6 mW           run 22
+Static IR drop, rule logging          2%        0.73%             run 22
 ====================================  ========  ================  ======
+
+Run 21 took the base revision's drop with feed points that
+``bump_sources.py`` had written in the outline before the freeze (two
+straps under each pad), and run 22 the logging revision's with ideal
+supplies over its M9 pins, since its configuration held no feed points.
+Both configurations carry the frozen outline's feed points since 305d75d.
 
 The drop counts from the pads to the cells and is the share of the block.
 The chip budgets its own drop, from the supply through the package and the
@@ -226,8 +232,9 @@ Hand-off views
 ``make views`` builds the views of every revision that has a routed
 database into ``build/views/<revision>/``, and ``make hand-off`` adds the
 port check, the pin comparison between the revisions and the pin table. The
-views of both revisions were built from the databases of runs 18 and 19;
-their ports agree in every view and their 1,065 pins are alike.
+views of both revisions were built from the databases of runs 21 and 22 by
+that run's ``make hand-off``; their ports agree in every view and their
+1,065 pins are alike.
 
 .. list-table::
    :header-rows: 1
@@ -299,15 +306,18 @@ functional constraints applied to the block.
    * - SS
      - 3.2 ps
      - ``clk_core`` to ``hdr_out_data``
-     - 40.6 ps
+     - 40.3 ps
      - setup of ``hdr_in_valid``
-     - run 18
+     - run 21
    * - FF
      - 1.6 ps
      - ``clk_core`` to ``hdr_out_data``
-     - 22.3 ps
+     - 22.1 ps
      - see ``model_check.txt``
-     - run 18
+     - run 21
+
+The logging revision's models (run 22) read at most 9.7 ps (SS) and 5.0 ps
+(FF) from its block, and 31.7 ps and 17.1 ps from the derated block.
 
 Against the block, setup and hold agree exactly and the clock-to-output
 arcs of the model are later. Against the derated block the model asks for
@@ -317,8 +327,8 @@ difference with its own derates or with margin at the boundary.
 Pins
 ----
 
-The table below is generated from the LEF abstract of the views of run 18,
-in the frozen outline.
+The table below is generated from the LEF abstract of the views of run 21,
+in the frozen outline (unchanged from run 18's).
 
 .. include:: pins.rst
    :start-line: 4
@@ -326,19 +336,19 @@ in the frozen outline.
 Known limits
 ------------
 
-The block is not yet signed off. Of the misses in runs 18 and 19, these
-touch the boundary or the speed of the block.
+The base revision is signed off (run 21). The logging revision is not:
+run 22 missed one limit at the boundary of the cells.
 
 ===================================  ====================================  ======
 Limit                                Figure                                Run
 ===================================  ====================================  ======
-Clock-pin slew at TT, base           85.2 ps at 45 pins against 60 ps      run 18
-Clock-pin slew at TT, rule logging   96.4 ps at 124 pins against 60 ps     run 19
-Slew at FF, base                     322.5 ps at 22 pins against 320 ps    run 18
+Slew, rule logging                   361.6 ps at 3 pins against 320 ps     run 22
 ===================================  ====================================  ======
 
-Setup, hold and port skew pass sign-off in both revisions. The full list of
-open items is in Izola-ACL 1.0 release notes, Open items.
+The three pins are on a delay cell that the ECO used as a wire repeater;
+the flow is fixed in 90e5afe (see Izola-ACL runs, Closure). Setup, hold,
+clock-pin slew and port skew pass sign-off in both revisions. The full list
+of open items is in Izola-ACL 1.0 release notes, Open items.
 
 * The SRAM views are typical only, and the macros have no layout. Timing
   through the SRAMs at SS and FF, the macro power and the IR drop are
