@@ -217,7 +217,9 @@ Run 21 took the base revision's drop with feed points that
 ``bump_sources.py`` had written in the outline before the freeze (two
 straps under each pad), and run 22 the logging revision's with ideal
 supplies over its M9 pins, since its configuration held no feed points.
-Both configurations carry the frozen outline's feed points since 305d75d.
+Both configurations carry the frozen outline's feed points since 305d75d;
+with them, sign-off's ``ir`` check alone on run 21's database read 0.90%
+(VSS; VDD 0.88%).
 
 The drop counts from the pads to the cells and is the share of the block.
 The chip budgets its own drop, from the supply through the package and the

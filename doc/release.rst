@@ -110,4 +110,5 @@ release commit, and the logging revision's sign-off:
      - Run 21 took the base revision's IR drop (0.99%) with feed points
        written in run 7's outline, and run 22 the logging revision's
        (0.73%) with ideal supplies over its M9 pins. Both configurations
-       carry the frozen outline's feed points since 305d75d.
+       carry the frozen outline's feed points since 305d75d; with them the
+       ``ir`` check alone on run 21's database read 0.90%.

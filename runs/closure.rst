@@ -360,3 +360,7 @@ ideal supplies over its 42 M9 pins. The script gives the same points on
 runs 21 and 22 (three straps under each pad); both configurations carry
 them since 305d75d, with the 256x256 maps' ``macro_mw`` that the logging
 configuration also lacked.
+
+With those points, ``signoff run signoff/izola_acl.toml --only ir`` on run
+21's final database read 0.90% (VSS, 6.33 mV; VDD 0.88%), against 0.99%
+with run 7's points.

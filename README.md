@@ -53,7 +53,7 @@ are from `signoff run signoff/NAME.toml`.
 | Cells | about 50,000 (logging about 54,000) | 49,536 at synthesis | 52,535 at synthesis |
 | Utilization (cells over core less macros) | 44% (logging 48%), within one point | 41.5%: open | 43.9%: open |
 | SLVT share | at most 32% of instances | 10.9% | 12.7% |
-| Static IR drop | 2% per rail | 0.99%, bumps on a 50 um pitch (feed points of run 7's outline) | 0.73%, ideal supplies over the M9 pins (no feed points in its configuration then) |
+| Static IR drop | 2% per rail | 0.99% with feed points of run 7's outline; 0.90% with the frozen outline's (the ir check alone, 305d75d) | 0.73%, ideal supplies over the M9 pins (no feed points in its configuration then) |
 | Power, workload | about 100 mW (estimate) | 80.9 mW, of which macros 43.2 mW | 81.6 mW |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0, pass, pass |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 100%, 100% |
