@@ -102,8 +102,8 @@ comparison of the two revisions, the pin table and the port budget table
 (`make hand-off`). Runs 21 and 22 took about four hours to the
 end of sign-off on 15 cores (detailed routing about 65 minutes and the
 ECO's re-route about 70 minutes a revision). CI
-(`.ci/run`) took 18 minutes on a fresh clone with an empty HOME at 901639b,
-beside the clean run.
+(`.ci/run`) passed in 22 minutes on a fresh clone of 00fa183 with an empty
+HOME, beside run 23's detailed routing.
 
 ## Layout of the repository
 
