@@ -364,3 +364,27 @@ configuration also lacked.
 With those points, ``signoff run signoff/izola_acl.toml --only ir`` on run
 21's final database read 0.90% (VSS, 6.33 mV; VDD 0.88%), against 0.99%
 with run 7's points.
+
+Logging revision again (run 23)
+-------------------------------
+
+Run 23 is the logging revision's fill step (the ECO), final stage and
+sign-off on 90e5afe and later, in a fresh clone with a copy of runs 21 and
+22's build folder: the stages up to detailed routing were reused by hash,
+and the fill step ran again since ``eco.tcl`` had changed. It ran beside
+sign-off runs and CI, so its times are long. The ECO's lines::
+
+    Routed design: setup WNS 44.2 ps, TNS 0.0 ps, hold WNS 0.9 ps, TNS 0.0 ps
+    [INFO RSZ-0034] Found 17 slew violations.
+    [INFO RSZ-0038] Inserted 22 buffers in 16 nets.
+    [INFO RSZ-0032] Inserted 22 hold buffers.
+    [INFO FLW-0891] 92 cells changed, 64548 nets to route again.
+    After the ECO: setup WNS 43.7 ps, TNS 0.0 ps, hold WNS 9.8 ps, TNS 0.0 ps
+    After the ECO: 0 slew and 0 capacitance violations
+
+With the delay cells kept out of ``repair_design``, the ECO left no slew
+violation and kept the setup slack of the routed design (+43.7 ps against
++20.1 ps in run 22), so the delay-cell repeaters had also cost run 22 about
+24 ps of setup. The logging revision's record in ``runs/signoff.csv`` was
+renewed from run 23's final database (``--record`` with the same checks as
+for run 22) while its sign-off ran.

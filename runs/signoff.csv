@@ -16,16 +16,16 @@ izola_acl,timed_endpoints,57448
 izola_acl,wire_length_um,720496
 izola_acl_log,bench_latency_cycles,12
 izola_acl_log,bench_lookups_per_kcycle,1000
-izola_acl_log,cell_area_um2,9103.85
+izola_acl_log,cell_area_um2,9103.97
 izola_acl_log,core_area_um2,42497.8
 izola_acl_log,die_area_um2,44349.6
 izola_acl_log,excepted_endpoints,0
 izola_acl_log,exceptions,3
-izola_acl_log,hold_slack_ns,0.009076
+izola_acl_log,hold_slack_ns,0.008413
 izola_acl_log,lookup_rate_mlps,1062.7
 izola_acl_log,period_ns,0.941
-izola_acl_log,power_mw,81.8564
-izola_acl_log,setup_slack_ns,0.020133
+izola_acl_log,power_mw,81.8555
+izola_acl_log,setup_slack_ns,0.043676
 izola_acl_log,synth_cells,52535
 izola_acl_log,timed_endpoints,60831
-izola_acl_log,wire_length_um,735279
+izola_acl_log,wire_length_um,735392
