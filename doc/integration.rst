@@ -209,8 +209,8 @@ Figure                                Limit     Measured          Run
 Power, workload, TT, base revision              80.9 mW           run 21
 of which the 14 SRAM macros                     43.2 mW           run 21
 Static IR drop, worse rail            2%        0.99%             run 21
-Power, workload, rule logging                   81.6 mW           run 22
-Static IR drop, rule logging          2%        0.73%             run 22
+Power, workload, rule logging                   81.9 mW           run 23
+Static IR drop, rule logging          2%        0.98%             run 23
 ====================================  ========  ================  ======
 
 Run 21 took the base revision's drop with feed points that
@@ -338,19 +338,13 @@ in the frozen outline (unchanged from run 18's).
 Known limits
 ------------
 
-The base revision is signed off (run 21). The logging revision is not:
-run 22 missed one limit at the boundary of the cells.
-
-===================================  ====================================  ======
-Limit                                Figure                                Run
-===================================  ====================================  ======
-Slew, rule logging                   361.6 ps at 3 pins against 320 ps     run 22
-===================================  ====================================  ======
-
-The three pins are on a delay cell that the ECO used as a wire repeater;
-the flow is fixed in 90e5afe (see Izola-ACL runs, Closure). Setup, hold,
-clock-pin slew and port skew pass sign-off in both revisions. The full list
-of open items is in Izola-ACL 1.0 release notes, Open items.
+Both revisions are signed off: the base revision in run 21 and the logging
+revision in run 23. Run 22 of the logging revision missed the slew limit
+at three pins (361.6 ps against 320 ps) on a delay cell that the ECO used
+as a wire repeater; the flow is fixed in 90e5afe (see Izola-ACL runs,
+Closure). The hand-off views of the logging revision were built from run
+22's database, not from run 23's; its pins are the same. The full list of
+open items is in Izola-ACL 1.0 release notes, Open items.
 
 * The SRAM views are typical only, and the macros have no layout. Timing
   through the SRAMs at SS and FF, the macro power and the IR drop are

@@ -68,18 +68,22 @@ Revision                          Commit       Run          Verdict
 ================================  ===========  ===========  ================================
 base (``izola_acl``)              67c220f      21           SIGNOFF PASS (29 passed)
 rule logging (``izola_acl_log``)  67c220f      22           SIGNOFF FAIL (26 passed)
+rule logging (``izola_acl_log``)  90e5afe      23           SIGNOFF PASS (29 passed)
 ================================  ===========  ===========  ================================
 
-The logging revision failed on three pins over the slew limit, left by the
-ECO's slew repair, and on pending rows that its own run showed to be stale
-(clock-pin slew at TT passed at 57.2 ps) and figures missing from
-``runs/signoff.csv``. The ECO is fixed in 90e5afe; the logging revision's
-fill step and sign-off were run again on it as run 23 (see Izola-ACL runs).
-The base revision's fill step has not been run with 90e5afe's ECO, so a
-``make signoff`` at the head redoes it.
+The logging revision failed in run 22 on three pins over the slew limit,
+left by the ECO's slew repair, and on pending rows that its own run showed
+to be stale (clock-pin slew at TT passed at 57.2 ps) and figures missing
+from ``runs/signoff.csv``. The ECO is fixed in 90e5afe; the logging
+revision's fill step, final stage and sign-off ran again on it as run 23,
+on run 22's earlier stages (same input hashes), and signed off with setup
++43.7 ps and hold +8.4 ps. The base revision's fill step has not been run
+with 90e5afe's ECO, so a ``make signoff`` at the head redoes it; both
+revisions' PASS therefore rest on two commits, not on one ``make signoff``.
 
-Release 1.0 is not made: the logging revision has no SIGNOFF PASS from the
-release run, and utilization is under its target in both revisions.
+Release 1.0 is not made: utilization is under its target in both
+revisions, the logging revision misses the floorplan check's chain band,
+and no single ``make signoff`` at one commit has signed off both revisions.
 ``signoff run --release`` has not been run.
 
 Open items
@@ -94,13 +98,13 @@ release commit, and the logging revision's sign-off:
 
    * - Item
      - Figure
-   * - Logging revision, slew at SS, TT and FF (run 22)
-     - 3 pins at 361.6 ps against 320 ps: an HB1xp67 delay cell that the
-       ECO's ``repair_design`` used as a wire repeater. Fixed in 90e5afe
-       (run 23).
+   * - Base revision's fill step at the head
+     - Run 21's ECO freed the kit's delay cells before ``repair_design``
+       (fixed in 90e5afe); its routed design had no slew violation, but
+       the base revision has not been rebuilt with the fixed ECO.
    * - ``utilization``
      - 41.5% against 44% (base, run 21) and 43.9% against 48% (logging,
-       run 22), each within one point, in the frozen outline. Cells are not
+       runs 22 and 23), each within one point, in the frozen outline. Cells are not
        padded.
    * - ``floorplan-check``
      - Logging revision: 16 chains of 685 and 686 flops, outside the
@@ -111,4 +115,5 @@ release commit, and the logging revision's sign-off:
        written in run 7's outline, and run 22 the logging revision's
        (0.73%) with ideal supplies over its M9 pins. Both configurations
        carry the frozen outline's feed points since 305d75d; with them the
-       ``ir`` check alone on run 21's database read 0.90%.
+       ``ir`` check alone on run 21's database read 0.90%, and run 23
+       read 0.98%.

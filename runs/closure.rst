@@ -388,3 +388,30 @@ violation and kept the setup slack of the routed design (+43.7 ps against
 24 ps of setup. The logging revision's record in ``runs/signoff.csv`` was
 renewed from run 23's final database (``--record`` with the same checks as
 for run 22) while its sign-off ran.
+
+Sign-off of run 23::
+
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  =====================  =====================  =====================
+Figure                      Base (run 21)          Logging (run 22)       Logging (run 23)
+==========================  =====================  =====================  =====================
+Verdict                     PASS, 29               FAIL, 26               PASS, 29
+Setup, SS                   +28.1 ps               +20.1 ps               +43.7 ps
+Hold, FF                    +9.4 ps                +9.1 ps                +8.4 ps
+Clock-pin slew, TT          43.8 ps                57.2 ps                58.9 ps
+Electrical                  pass                   3 pins at 361.6 ps     pass
+Router check, DRC, LVS      0, pass, pass          0, pass, pass          0, pass, pass
+Power, workload             80.9 mW                81.6 mW                81.9 mW
+IR drop                     0.99%                  0.73% (ideal supply)   0.98%
+Cell area                   8,596.9 um2            9,103.9 um2            9,104.0 um2
+Port registers SS / FF      27.0 / 24.2 ps         39.4 / 21.6 ps         39.8 / 21.8 ps
+Utilization                 41.5%                  43.9%                  43.9%
+SLVT share                  10.9%                  12.7%                  12.7%
+==========================  =====================  =====================  =====================
+
+Run 23's clock-pin slew (58.9 ps) rose from 57.2 ps in run 22 with the
+ECO's re-route of the clock nets and has 1.1 ps left; its worst pin is the
+one that the clock tree step's estimate put at 56.5 ps. The own checks of
+run 23 fail on utilization and on the floorplan check's chain band, as in
+run 22.

@@ -32,6 +32,7 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 20   2026-12-22  5246c8c  clock tree        +38.9     0       +13.9   n/a       n/a    n/a       `closure`_ (base)
 21   2026-12-22  67c220f  GDS, sign-off     +28.1     0       +9.4    0         0      8,597     `closure`_ (base)
 22   2026-12-22  67c220f  GDS, sign-off     +20.1     0       +9.1    0         0      9,104     `closure`_ (logging)
+23   2026-12-23  90e5afe  GDS, sign-off     +43.7     0       +8.4    0         0      9,104     `closure`_ (logging)
 ===  ==========  =======  ================  ========  ======  ======  ========  =====  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
@@ -48,6 +49,8 @@ uncommitted, run 20 the leaf-buffer change of 5246c8c. Runs 18 and 19 are one
 ``make signoff`` in a clean clone; their slack and hold are sign-off's (setup
 at SS, hold at FF), their area is sign-off's cell area. Runs 21 and 22 are
 one ``make signoff`` from an empty build folder, with the same readings.
+Run 23 is the logging revision's fill step, final stage and sign-off again
+at 90e5afe, on run 22's earlier stages (same input hashes).
 n/a marks a figure that the stage does not give.
 
 .. _first synthesis: first_synthesis.rst

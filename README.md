@@ -15,55 +15,60 @@ revision (`IZOLA_RULE_LOG`).
 
 The picture is drawn from run 21's final database by
 `flow/scripts/layout_picture.py` (`make picture`); the logging revision's is
-`doc/images/izola_acl_log_routed.png` (run 19; not drawn again).
+`doc/images/izola_acl_log_routed.png` (run 23).
 
-**Status: the base revision is signed off; the logging revision is not,
-and release 1.0 is not made.** One `make signoff` from an empty build folder
-(runs 21 and 22; stage inputs equal to commit 67c220f by hash) gave
-`SIGNOFF PASS izola_acl: 29 passed` for the base revision, with setup
-+28.1 ps at SS, hold +9.4 ps at FF and clock-pin slew 43.8 ps at TT. The
-logging revision failed sign-off on three pins at 361 ps against the 320 ps
-slew limit: the ECO's new slew repair had the kit's delay cells free and
-used one as a wire repeater. That is fixed in 90e5afe; the logging
-revision's ECO, final stage and sign-off were being run again on it (run
-23) when these figures were written. Utilization is under its target in
-both revisions in the frozen outline (cells are not padded), and the
-logging revision's scan chains (685 and 686 flops) lie outside the floorplan
-check's band of 540 to 660 taken from the architecture's "about 600". Every
-open item is in `signoff/pending` with its figure. The pins of both
-revisions are identical by the project's comparison.
+**Status: both revisions are signed off; release 1.0 is not made.** One
+`make signoff` from an empty build folder (runs 21 and 22; stage inputs
+equal to commit 67c220f by hash) gave `SIGNOFF PASS izola_acl: 29 passed`
+for the base revision, with setup +28.1 ps at SS, hold +9.4 ps at FF and
+clock-pin slew 43.8 ps at TT. The logging revision failed there on three
+pins at 361.6 ps against the 320 ps slew limit: the ECO's new slew repair
+had the kit's delay cells free and used one as a wire repeater. With that
+fixed (90e5afe), its ECO, final stage and sign-off ran again (run 23, the
+earlier stages reused by hash) and gave `SIGNOFF PASS izola_acl_log: 29
+passed`, with setup +43.7 ps and hold +8.4 ps. Still open: utilization is
+under its target in both revisions in the frozen outline (cells are not
+padded), the logging revision's scan chains (685 and 686 flops) lie outside
+the floorplan check's band of 540 to 660 taken from the architecture's
+"about 600", and the base revision's fill step has not been run with
+90e5afe's ECO. Every open item is in `signoff/pending` or the release note
+with its figure. The pins of both revisions are identical by the project's
+comparison.
 
 ## Targets and results
 
-Figures name the run (see `runs/index.rst`). Runs 21 and 22 are one
-`make signoff` whose stage inputs equal commit 67c220f; sign-off figures
-are from `signoff run signoff/NAME.toml`.
+Figures name the run (see `runs/index.rst`). Run 21 is the base revision
+of one `make signoff` whose stage inputs equal commit 67c220f; run 23 is the
+logging revision from the fill step on at 90e5afe (configuration and
+record of 29d9045), on run 22's earlier stages. Sign-off figures are from
+`signoff run signoff/NAME.toml`.
 
-| Target | Specification | Base, run 21 | Logging, run 22 |
+| Target | Specification | Base, run 21 | Logging, run 23 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | FAIL: 26 passed; electrical (3 pins), clocks and record (stale rows) |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +28.1 ps | +20.1 ps |
-| Hold at SS, TT and FF | slack >= 0 | +9.4 ps at FF | +9.1 ps at FF |
-| Shift mode, 100 MHz | slack >= 0 | setup +8,004 ps at SS, hold +9.4 ps at FF | setup +8,402 ps, hold +9.6 ps |
-| Clock-pin slew at TT | at most 60 ps | 43.8 ps | 57.2 ps |
-| Slew, capacitance | Liberty's limits | pass (worst 298 ps at SS) | 3 pins at 361.6 ps against 320 ps: open |
-| Port-register skew | 5% of the period (47.05 ps) | sign-off: pass; own check 27.0 ps SS, 24.2 ps FF | sign-off: pass; own check 39.4 ps SS, 21.6 ps FF |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks (run 22: FAIL, 3 slew pins) |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +28.1 ps | +43.7 ps |
+| Hold at SS, TT and FF | slack >= 0 | +9.4 ps at FF | +8.4 ps at FF |
+| Shift mode, 100 MHz | slack >= 0 | setup +8,004 ps at SS, hold +9.4 ps at FF | setup +8,403 ps, hold +9.5 ps |
+| Clock-pin slew at TT | at most 60 ps | 43.8 ps | 58.9 ps |
+| Slew, capacitance | Liberty's limits | pass (worst 298 ps at SS) | pass (worst 271 ps at SS) |
+| Port-register skew | 5% of the period (47.05 ps) | sign-off: pass; own check 27.0 ps SS, 24.2 ps FF | sign-off: pass; own check 39.8 ps SS, 21.8 ps FF |
 | Throughput | 1,060 M lookups/s | 1,000 lookups per 1,000 cycles, 1,062.7 M/s | 1,062.7 M/s |
 | Latency | at most 14 cycles, equal for every slot | 12 cycles in every run | 12 cycles |
 | Cells | about 50,000 (logging about 54,000) | 49,536 at synthesis | 52,535 at synthesis |
 | Utilization (cells over core less macros) | 44% (logging 48%), within one point | 41.5%: open | 43.9%: open |
 | SLVT share | at most 32% of instances | 10.9% | 12.7% |
-| Static IR drop | 2% per rail | 0.99% with feed points of run 7's outline; 0.90% with the frozen outline's (the ir check alone, 305d75d) | 0.73%, ideal supplies over the M9 pins (no feed points in its configuration then) |
-| Power, workload | about 100 mW (estimate) | 80.9 mW, of which macros 43.2 mW | 81.6 mW |
+| Static IR drop | 2% per rail | 0.99% with feed points of run 7's outline; 0.90% with the frozen outline's (the ir check alone, 305d75d) | 0.98%, feed points of the frozen outline |
+| Power, workload | about 100 mW (estimate) | 80.9 mW, of which macros 43.2 mW | 81.9 mW, of which macros 43.2 mW |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0, pass, pass |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 100%, 100% |
 | Coverage | 90% lines and branches | 100% (222 lines), 100% (89 branches) | 100%, 100% |
 | Scan | 16 chains, full scan | 16 chains of 643 and 644 flops shift end to end | 16 chains of 685 and 686 flops shift end to end; floorplan check's band: open |
 
-The IR figures above rest on the feed points that each configuration held
-in runs 21 and 22. Since 305d75d both configurations carry the feed points
-that `flow/scripts/bump_sources.py` writes on the frozen outline's grid
-(three straps under each pad, where run 7's outline gave two).
+The IR figures rest on the feed points that each configuration held in its
+run. Since 305d75d both configurations carry the feed points that
+`flow/scripts/bump_sources.py` writes on the frozen outline's grid (three
+straps under each pad, where run 7's outline gave two); run 22 took the
+logging revision's drop with ideal supplies over its M9 pins (0.73%).
 
 In run 7, each macro drew at least the specification's read power in the
 workload (not read again since):
