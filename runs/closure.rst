@@ -412,9 +412,8 @@ SLVT share                  10.9%                  12.7%                  12.7%
 
 Run 23's clock-pin slew (58.9 ps) rose from 57.2 ps in run 22 with the
 ECO's re-route of the clock nets and has 1.1 ps left. Its worst pin is run
-22's: a register of stage 7, slice 1, on a leaf buffer (BUFx8, six loads
-) whose farthest register stands 62 um from it at the clock tree
-step. A leaf that clustering left that long is the next margin to take at
+22's: a register of stage 7, slice 1, on a leaf buffer (BUFx8, six loads) whose farthest register stands 62 um
+from it at the clock tree step. A leaf that clustering left that long is the next margin to take at
 the clock tree step; nothing was changed for it. Run 23's own checks: scan
 shift through 16 chains (1,054 bits, 0 mismatches), shift timing, port
 registers (39.8 / 21.8 ps), SLVT 12.7% and the four-state runs passed;
