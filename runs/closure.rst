@@ -416,6 +416,7 @@ ECO's re-route of the clock nets and has 1.1 ps left. Its worst pin is run
 from it at the clock tree step. A leaf that clustering left that long is the next margin to take at
 the clock tree step; nothing was changed for it. Run 23's own checks: scan
 shift through 16 chains (1,054 bits, 0 mismatches), shift timing, port
-registers (39.8 / 21.8 ps), SLVT 12.7% and the four-state runs passed;
+registers (39.8 / 21.8 ps), SLVT 12.7% and the four-state runs of the RTL
+and the netlist passed;
 utilization (43.9%) and the floorplan check's chain band failed, as in run
 22.
