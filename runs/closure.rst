@@ -132,10 +132,11 @@ with a net of its own instance name, so the netlist declares
 
     6_final.v:210349: error: 'sram_clock_path_42' has already been declared in this scope.
 
-The net names were changed in ``cts_post.tcl`` afterwards and have not been
-rerun. The sign-off router check also reads 34,394 violations (corner
-spacing on M2 to M6) on the ECO's re-routed layout while the router
-reported none; that cause was not found. Utilization reads 41.3% (base)
+The net names were changed in ``cts_post.tcl`` afterwards, and run 18 was
+the next full run with them. The sign-off router check also reads 34,394
+violations (corner spacing on M2 to M6) on the ECO's re-routed layout while
+the router reported none. Its cause was found after the run and is given in
+the next section. Utilization reads 41.3% (base)
 and 43.8% (logging) in the frozen outline, both under their targets.
 
 Causes of run 14's failures, and the fixes
@@ -314,8 +315,9 @@ which it asked to remove: clock-pin slew at TT read 44.5 ps (base) and
 registers (run 20) removed the long leaf wires. A scratch OpenSTA session
 with the TT libraries and the ECO's own extraction gave the same 57.136 ps
 on the logging design, and after the ECO 43.8 ps (base) and 57.2 ps
-(logging). The pending rows of both revisions' clock slew and of the base's
-slew were taken out before sign-off (67c220f, 16a96f5).
+(logging). The pending rows of the base revision's slew and clock-pin slew
+were taken out before its sign-off (67c220f). Those of the logging
+revision were taken out after its sign-off had started (16a96f5).
 
 Sign-off of the base revision::
 

@@ -50,8 +50,12 @@ uncommitted, run 20 the leaf-buffer change of 5246c8c. Runs 18 and 19 are one
 at SS, hold at FF), their area is sign-off's cell area. Runs 21 and 22 are
 one ``make signoff`` from an empty build folder, with the same readings.
 Run 23 is the logging revision's fill step, final stage and sign-off again
-at 90e5afe, on run 22's earlier stages (same input hashes).
-n/a marks a figure that the stage does not give.
+at 90e5afe, on run 22's earlier stages (same input hashes), with the
+sign-off configuration of 305d75d (feed points of the frozen outline) and
+the record of 29d9045. Trials that started from another run's database (the
+ECO trials and the margin trial on run 7, the IR estimate on run 3) have no
+row of their own and are recorded with that run. n/a marks a figure that
+the stage does not give.
 
 .. _first synthesis: first_synthesis.rst
 .. _first placement: first_placement.rst
