@@ -28,8 +28,12 @@ Port               Dir  Width  Edge   Description
 =================  ===  =====  =====  ===========================================
 
 In functional use ``test_mode`` and ``scan_en`` are held low and
-``scan_clk`` may be left still. Every input is sampled on the rising edge
-of ``clk_core``, and every output changes only after it.
+``scan_clk`` may be left still. ``rst_n``, ``hdr_in_valid`` and
+``hdr_in_data`` are then sampled on the rising edge of ``clk_core``, and
+every output changes only after it. With ``test_mode`` high, ``scan_clk``
+clocks every flop in place of ``clk_core``. In shift, ``scan_en`` and
+``scan_in`` are sampled on the rising edge of ``scan_clk``, and
+``scan_out`` changes only after it.
 
 Transfers
 ---------
@@ -122,29 +126,29 @@ decodes all eight address bits and has ``RANGE_ENTRIES`` words (48 in
 this release). An address at or above that reads as zero and a write to
 it is ignored.
 
-==  ==================  =====  =====  =======  =============================
-ID  Table               Words  Bits   Storage  Access edge (see Ordering)
-==  ==================  =====  =====  =======  =============================
-0   control             1      2      flops    E1
-1   extractor offsets   1      49     flops    E1
-2   hash seeds          1      62     flops    E7
-3   port ranges         R      48     flops    E2
-4   source root         256    128    SRAM     E2
-5   source level 1      256    128    SRAM     E3
-6   source level 2      256    128    SRAM     E4
-7   source level 3      256    128    SRAM     E5
-8   destination root    256    128    SRAM     E2
-9   destination level 1 256    128    SRAM     E3
-10  destination level 2 256    128    SRAM     E4
-11  destination level 3 256    128    SRAM     E5
-12  bucket table 0      256    64     SRAM     E7
-13  bucket table 1      256    64     SRAM     E7
-14  rule map, low       256    256    SRAM     E9
-15  rule map, high      256    256    SRAM     E9
-16  class map, low      64     256    SRAM     E9
-17  class map, high     64     256    SRAM     E9
-18  deny mask           2      256    flops    E10
-==  ==================  =====  =====  =======  =============================
+==  ===================  =====  =====  =======  =============================
+ID  Table                Words  Bits   Storage  Access edge (see Ordering)
+==  ===================  =====  =====  =======  =============================
+0   control              1      2      flops    E1
+1   extractor offsets    1      49     flops    E1
+2   hash seeds           1      62     flops    E7
+3   port ranges          R      48     flops    E2
+4   source root          256    128    SRAM     E2
+5   source level 1       256    128    SRAM     E3
+6   source level 2       256    128    SRAM     E4
+7   source level 3       256    128    SRAM     E5
+8   destination root     256    128    SRAM     E2
+9   destination level 1  256    128    SRAM     E3
+10  destination level 2  256    128    SRAM     E4
+11  destination level 3  256    128    SRAM     E5
+12  bucket table 0       256    64     SRAM     E7
+13  bucket table 1       256    64     SRAM     E7
+14  rule map, low        256    256    SRAM     E9
+15  rule map, high       256    256    SRAM     E9
+16  class map, low       64     256    SRAM     E9
+17  class map, high      64     256    SRAM     E9
+18  deny mask            2      256    flops    E10
+==  ===================  =====  =====  =======  =============================
 
 R is ``RANGE_ENTRIES``. The SRAM tables, the port ranges and the deny
 mask are not reset and hold any value until written. A word that has not
@@ -165,16 +169,16 @@ Bits   Name             Reset  Meaning
 Extractor offsets (table 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ==================  =====  ====================================
-Bits     Field located       Reset  Width of the field
-=======  ==================  =====  ====================================
-5:0      source address      0      32 bits, byte offset
-13:8     destination address 0      32 bits, byte offset
-21:16    source port         0      16 bits, byte offset
-29:24    destination port    0      16 bits, byte offset
-37:32    protocol            0      8 bits, byte offset
-48:40    slot                0      3 bits, bit offset (0 to 511)
-=======  ==================  =====  ====================================
+=======  ===================  =====  ====================================
+Bits     Field located        Reset  Width of the field
+=======  ===================  =====  ====================================
+5:0      source address       0      32 bits, byte offset
+13:8     destination address  0      32 bits, byte offset
+21:16    source port          0      16 bits, byte offset
+29:24    destination port     0      16 bits, byte offset
+37:32    protocol             0      8 bits, byte offset
+48:40    slot                 0      3 bits, bit offset (0 to 511)
+=======  ===================  =====  ====================================
 
 Bits between the fields read as zero. A field may lie anywhere in bits
 447:0. Bits of a field that would lie above bit 447 read as zero, so an
@@ -260,15 +264,20 @@ order table 0 entry 0, table 0 entry 1, table 1 entry 0, table 1 entry 1,
 and takes that entry's pointer. A lookup that finds no such entry misses.
 
 The two tables hold 1,024 entries, but pairs are placed by software with
-two hash choices and so cannot fill them. Software can rely on placing
-any set of up to 768 distinct pairs (75% of the entries), moving entries
-between their two buckets as needed, and rehashing with new seeds if an
-insert fails. Since the hash is a product of key and seed bits, new seeds
-give an unrelated partition of the keys, so a set that failed under one
-pair of seeds can be placed under another. A structured set (one source
-group against many destination groups, say) is more likely than a random
-one to need that rehash. A pair set of more than 768 pairs may fail to
-place.
+two hash choices and so cannot fill them. The specification's capacity is
+768 distinct pairs (75% of the entries), placed by moving entries between
+their two buckets as needed and rehashing with new seeds if an insert
+fails. The reference model places 40 random sets of 768 pairs under the
+reset seeds without a rehash, and each set's first failed insert comes at
+890 to 958 pairs (``test_random_pair_sets_place_up_to_capacity`` in
+``model/test_model.py``). Random sets are all that test measures. A
+structured set (one source group against many destination groups, say)
+can need a rehash at far fewer pairs. In
+``test_rehash_places_a_set_the_reset_seeds_cannot``, five keys that share
+both buckets under the reset seeds cannot be placed until new seeds are
+written. Since the hash is a product of key and seed bits, new seeds give
+an unrelated partition of the keys. A set of more than 768 pairs may fail
+to place.
 
 Rule and class maps (tables 14 to 17)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -196,9 +196,9 @@ one tree drives all flops and all 14 macro clock pins from there. The
 macros hang on the register tree, not on a tree of their own, so their clock
 arrives with the flops' clock. The wall macros have their clock pins at
 their north ends, up to about 160 um from the mux, and the tree balances
-them against the band's flops within the 30 ps skew budget. Clock gates are ``ICGx*_ASAP7_75t_*`` cells
-with ``scan_en`` on their test enable, and the vector's stage registers are
-gated by each stage's valid bit.
+them against the band's flops within the 30 ps skew budget. Clock gates are
+``ICGx*_ASAP7_75t_*`` cells with ``scan_en`` on their test enable, and the
+vector's stage registers are gated by each stage's valid bit.
 
 ``rst_n`` is synchronous to ``clk_core`` and active low. A port register
 samples it, and its output ``rst_q`` clears the valid bits of E1 to E12 and
@@ -231,15 +231,21 @@ driven by a functional flop in ``func``.
 Scan
 ----
 
-All flops are ``SDFH`` scan flops. They form 16 chains of about 640 flops
-each (about 10,300 flops, see Budgets), stitched by location to keep the
-chain wiring short. ``scan_in[i]`` feeds chain i and
+All flops are ``SDFH`` scan flops, stitched by location into 16 chains to
+keep the chain wiring short. ``scan_in[i]`` feeds chain i and
 ``scan_out[i]`` ends it, and all 32 scan ports are in the pin group on the
 south edge. ``scan_en`` is also the test enable of the ICGs, which
-therefore pass ``scan_clk`` to the gated registers during shift. With ``test_mode`` at 1
-the capture clock is ``scan_clk`` as well, so scan tests run at 100 MHz
-only. Loading the chains takes about 640 cycles, or 6.4 us. The SRAMs
-are not in the chains.
+therefore pass ``scan_clk`` to the gated registers during shift. With
+``test_mode`` at 1 the capture clock is ``scan_clk`` as well, so scan tests
+run at 100 MHz only. The SRAMs are not in the chains.
+
+The plan set chains of about 600 flops for about 9,500 flops, near the
+first synthesis at 32 range entries (9,491 flops, run 1). The project's
+floorplan check holds every chain to 600 flops within 10%, or 540 to 660.
+At 48 range entries the base revision has 10,289 scan flops in chains of
+643 and 644 (run 21), and loading them takes 644 cycles, or 6.44 us. The
+logging revision has 10,962 scan flops in chains of 685 and 686 (runs 22
+and 23). That is outside the check's band, and it stands as an open item.
 
 Floorplan
 ---------
@@ -301,12 +307,15 @@ back to back::
 
     trie pairs      4 x (2 x 16.72 + 6)           = 157.8 um
     rule pair       2 x 33.25 + 20                =  86.5 um
-    wall                                          = 244.3 um
+    wall, nominal                                 = 244.3 um
 
-This leaves 17.9 um of the 262.332 um core width. The trie channels are 6 um wide. The
-rule channel is 20 um wide because the class maps put a pin on every M4
-track, and the encoder and the hold buffers of the bitmap macros' inputs
-(about 1,060 of them) sit at its foot.
+The floorplan script puts every macro on the 0.054 um site grid, which adds
+a little at each step. The wall as built runs from x = 2.160 to 246.604 um
+(see the table below), so it is 244.444 um wide and leaves 17.888 um of the
+262.332 um core width. The trie channels are 6 um wide. The rule channel is
+20 um wide because the class maps put a pin on every M4 track, and the
+encoder and the hold buffers of the bitmap macros' inputs (about 1,060 of
+them) sit at its foot.
 
 **Band.** The band is 162 - 84 = 78 um high. The bucket tables sit under
 the fourth pair and the class maps under the rule pair, flush with the
@@ -355,11 +364,27 @@ macros, which block M1 to M4 only.
 Power grid
 ----------
 
-The mesh is on M8 (horizontal) and M9 (vertical), which carry no signals.
-The M1 and M2 cell rails and the macros' M4 supply pins reach it through
-via stacks and sparse lower straps. The chip feeds each rail from bumps on
-a 50 um pitch, each a 16 um pad, and the IR analysis holds the M9 straps at
-the supply under each pad's footprint. The limit is a static drop of 2% of
+The grid is the same in both revisions. Each rail has one strap per pitch
+on every layer.
+
+=========  =====================  ==========  ==========
+Layer      Direction              Width (um)  Pitch (um)
+=========  =====================  ==========  ==========
+M1, M2     along the rows         0.018       0.54
+M5         vertical               0.216       5.4
+M6         horizontal             0.288       5.4
+M7         vertical               0.544       10.8
+M8         horizontal             1.6         6.25
+M9         vertical               1.6         6.25
+=========  =====================  ==========  ==========
+
+M1 and M2 are the cell rails, and M8 and M9 carry no signals. Over the
+macros, M5 straps 0.12 um wide at a 10.8 um pitch join the macros' M4
+supply pins. They are kept sparse so that M5 stays free for the signals
+that reach the pin columns. The chip feeds each rail from bumps on a 50 um
+pitch, each a 16 um pad, and the IR analysis holds the M9 straps at the
+supply under each pad's footprint. At a 6.25 um pitch every pad has at
+least two straps of its rail under it. The limit is a static drop of 2% of
 the supply on each rail.
 
 Each macro is counted at no less than the read power of the specification
@@ -369,16 +394,17 @@ or 2.86 mW at 1.0627 GHz, which covers all but the two rule maps. The power
 run therefore adds only 0.14 mW to each rule map (``power.macro_mw``) and
 reports the per-macro figures.
 
-The mesh is uniform and sized for 4 W/mm2, the band's density in the
-logging revision (below) plus 10%. One 50 x 50 um bump cell then draws
-10 mW, or 14.3 mA per rail at 0.7 V. We take the limit at the SS supply,
-2% of 0.63 V or 12.6 mV, and give half of it to the M8 and M9 mesh and half
-to the via stacks, lower straps and rails. Taking the cell as a disc fed by
-a disc of the pad's area, the mesh drop is about 0.12 x I x Rs, so the mesh
-needs an effective sheet resistance of at most about
-6.3 mV / (0.12 x 14.3 mA) = 3.6 ohm per square on each rail (estimate). The
-strap widths and pitch follow from the kit's M8 and M9 resistance, and the
-drop is estimated on the floorplan before placement work builds on it.
+The grid is sized for the densest logic, the logging revision's east end,
+at about 5.5 W/mm2 (estimate). That is well above the region averages in
+Power by region. At that density one 50 x 50 um bump cell draws 13.8 mW,
+or 19.6 mA per rail at 0.7 V, against a limit of 2% of the SS supply
+(0.63 V), or 12.6 mV. The early estimate found the drop worst at the top
+of the band, where the band's M5 straps end under the wall. M5 is
+therefore 0.216 um wide, which gives each M5-M6 via four cuts, and M5 and
+M6 run at a 5.4 um pitch. The drop is estimated on the placed design by
+``flow/scripts/ir_estimate.tcl`` from a power map by region and checked
+at sign-off. Sign-off reads 0.90% for the base revision (run 21, with the
+frozen outline's feed points) and 0.98% for the logging revision (run 23).
 
 Budgets
 -------
@@ -391,8 +417,10 @@ planned at 32 and may be set from 16 to 48. The first synthesis gave 45,922
 cells at 32 entries and 49,388 at 48, so an entry costs about 217 cells
 (48 flops, two 16-bit compares and a protocol compare). 48 comes nearest
 50,000 and is the value in this release. With the registered write flags
-added afterwards, synthesis gives 49,550 cells. Throughput does not depend
-on the entry count.
+added afterwards (19e27b1, the RTL as frozen), ORFS synthesis gives
+49,550 instances, 14 of them SRAM macros (``synth_stat`` of run 21). The
+sign-off command's ``synth_cells`` leaves the macros out and reads 49,536.
+Throughput does not depend on the entry count.
 
 ================================================  ===============
 Flops                                             Count
@@ -407,8 +435,8 @@ walker, classifier, pair and encoder registers    about 700
 Total                                             about 10,300
 ================================================  ===============
 
-The walker and encoder registers are an estimate. At 16 chains this gives
-about 640 flops a chain.
+The walker and encoder registers are an estimate. The base revision's
+netlist has 10,289 scan flops (run 21), or 643 and 644 a chain (see Scan).
 
 Power by region
 ~~~~~~~~~~~~~~~
@@ -429,14 +457,17 @@ east end of the band       92 x 76     15     2.1      20        2.8
 block                      256 x 160   100    2.4      105       2.6
 =========================  ==========  =====  =======  ========  =======
 
-All figures in this table are estimates. The wall carries the ten tall
-macros (28.9 mW) and about 5 mW of logic in the channels. One trie pair
-with its channel is about 6.3 mW over 39.4 x 84 um, or 1.9 W/mm2. The band
-carries the four short macros (11.4 mW), the vector registers, the clock
-tree and most of the logic. It is therefore the densest region, at about
-3.6 W/mm2, and not the trie pairs (Izola-ACL design review, Second
-review). The first power run on the placed design replaces these
-figures.
+All figures in this table are the plan's estimates, made for a core of
+256 x 160 um with a band 76 um high. The frozen core (262.33 x 162.00 um,
+band 78 um) is a few percent larger in each region, so its densities are a
+little lower. The wall carries the ten tall macros (28.9 mW) and about
+5 mW of logic in the channels. One trie pair with its channel is about
+6.3 mW over 39.4 x 84 um, or 1.9 W/mm2. The band carries the four short
+macros (11.4 mW), the vector registers, the clock tree and most of the
+logic. It is therefore the densest region, at about 3.6 W/mm2, and not the
+trie pairs (Izola-ACL design review, Further
+cases). Sign-off's workload power is 80.9 mW for the base revision (run 21)
+and 81.9 mW for the logging revision (run 23).
 
 Timing
 ~~~~~~
@@ -470,8 +501,8 @@ shift mode. SLVT cells are limited to 32% of instances.
 Design decisions
 ----------------
 
-These decisions were made after the architecture was first written, and
-they are part of the plan.
+These decisions were taken while this specification was written. The
+cases that led to them are listed in Izola-ACL design review.
 
 **Bucket hash.** Each bucket table has its own Toeplitz hash with its own
 writable 30-bit seed (Izola-ACL interface, Bucket tables). The usual
@@ -482,8 +513,11 @@ hash each output bit depends on products of key and seed bits, and for any
 two distinct keys a random seed makes them collide in one table with a
 probability of only 1/256. Using one f for both tables would be worse
 still. Keys with the same f would share both buckets, so the two tables
-would act as 256 groups of four entries, and random pair sets would start
-to fail near 220 pairs.
+would act as 256 groups of four entries. That alternative was not
+measured. For the hash as built, ``test_seeds_partition_keys_differently``
+in ``model/test_model.py`` takes 3,000 random keys and requires that fewer
+than 2% of the key pairs sharing a bucket under one seed share one under
+another seed.
 
 **Seed writes.** The seeds are written at E7 from the packet's own stage,
 the edge at which the buckets are read. A seed write therefore never
@@ -497,10 +531,13 @@ bucket 0, and equal seeds give each key the same bucket in both tables,
 which is the 256 groups of four above.
 
 **Pair capacity.** The two tables hold 1,024 entries, but with two hash
-choices of two entries each, random pair sets fail to place at 894 to 951
-pairs (Izola-ACL design review, First review). The
-stated capacity that software can rely on is 768 pairs (75%), with moves
-between the two buckets of a pair and a rehash when an insert fails.
+choices of two entries each, random pair sets cannot fill them.
+``test_random_pair_sets_place_up_to_capacity`` in ``model/test_model.py``
+places 40 random sets of 768 pairs under the reset seeds without a rehash,
+and their first failing fill is 890 to 958 pairs (mean 920). The stated
+capacity is therefore 768 pairs (75%), with moves between the two buckets
+of a pair and a rehash when an insert fails. A structured set can need the
+rehash below that (Izola-ACL interface, Bucket tables).
 
 **Shift sign-off.** The shift mode sets only ``test_mode`` to 1 and leaves
 ``scan_en`` free. An ICG whose test enable is held at 1 passes no clock
@@ -508,8 +545,9 @@ edge in OpenSTA, so with ``scan_en`` held at 1 the 6,656 gated vector
 flops would get no ``scan_clk`` and their shift hold would never be
 checked.
 
-**Power mesh.** The mesh is sized from the power by region above, including
-the logging revision's band, and not from an average over the trie pairs.
+**Power grid.** The grid is sized for the densest logic, the logging
+revision's east end (see Power grid), and not from an average over the trie
+pairs.
 
 Rule-logging revision
 ---------------------
@@ -530,18 +568,28 @@ at E11 and adds no depth to the E10 path. The LFSR steps at the E10 edge of
 every lookup and is loaded with ``16'hACE1`` by ``rst_q``, so the sampling
 sequence after any reset is the same, whatever the LFSR held before.
 
-With the define off, the base revision synthesizes to a byte-identical
-netlist with and without the logging source in the tree (Yosys, generic
-cells, compared as written Verilog), so the logging logic cannot change the
-base revision.
+The module's own file is also wrapped in an ``ifdef`` on
+``IZOLA_RULE_LOG``, so with the define off ``izola_rule_log.sv`` adds
+nothing to the base revision. This was checked at 05a4bf7 (RTL unchanged
+since 19e27b1) with Yosys 0.69 and its built-in ``read_slang``, with the
+kit cells and macros as black boxes. The base revision was read once with every file in
+``rtl/``, as ORFS reads it, and once with ``izola_rule_log.sv`` left out.
+Each was taken through generic ``synth -flatten`` and written with
+``write_verilog -noattr``. The two netlists (48,862 generic cells each) are
+byte-identical.
 
-=============================  ==========  ==========
-Figure                         Base        Logging
-=============================  ==========  ==========
-Cells at synthesis (ORFS)      49,550      52,549
-Scan flops                     10,289      10,962
-Placed utilization             41.1%       43.2%
-=============================  ==========  ==========
+=============================  ================  ====================
+Figure                         Base              Logging
+=============================  ================  ====================
+Instances at synthesis         49,550 (run 21)   52,549 (run 22)
+Scan flops                     10,289 (run 21)   10,962 (runs 22, 23)
+Routed utilization             41.5% (run 21)    43.9% (runs 22, 23)
+=============================  ================  ====================
+
+The instances are ORFS's ``synth_stat`` count and include the 14 SRAM
+macros. Without them the sign-off command reads 49,536 and 52,535.
+Utilization follows the definition in Floorplan, with 8,781 um2 of cells
+in run 21 and 9,288 um2 in run 22.
 
 Latency, macros, outline and pins are the same in both revisions. The
 placement of both in one outline, with each region's density, is recorded
