@@ -1,13 +1,14 @@
 Izola-ACL design review
 =======================
 
-The plan was reviewed against the requirements by reviewers who had no part
-in it. They worked concrete cases through it, and the plan was fixed as the
-tables show. Each covering test or run is marked with the milestone in which
-it lands, either the trial netlist or the first full pass that follows it.
+The plan was reviewed against the requirements alone, in three passes over
+the design: ordinary operation, limits and mode changes, and budgets. The
+cases it found were worked through the plan, and the plan was fixed as the
+first table shows. In both tables the last column names the test or run
+that covers the case and gives its outcome where a run record holds it.
 
-First review
-------------
+Review of the plan
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -27,18 +28,22 @@ First review
        stage register at the edge after an SRAM read, and at the access
        edge for flop tables.
      - Bench run ``readback``, which writes and reads back a known word in
-       every table and checks the previous content (trial netlist).
+       every table and checks the previous content. It passed at sign-off
+       on RTL and on both netlists in run 21 (base) and run 23 (logging,
+       with ``readback_base``).
    * - 2
-     - With all logic in the 76 um band, the band runs near 57% and the
-       east end 56 to 68% locally, rising to 69 to 83% with the logging
-       revision in an outline frozen from the base revision.
+     - With all logic in the planned 76 um band, the band runs near 57%
+       and the east end 56 to 68% locally, rising to 69 to 83% with the
+       logging revision in an outline frozen from the base revision.
      - serious
      - Each floorplan region gets a density budget, the late vector stages
        are spread along the band, and the logging revision is placed in the
        proposed outline before it is frozen.
-     - ``first placement`` with region densities (trial netlist for the
-       base revision, first full pass for the logging revision). ``CI
-       floorplan check`` of the region budgets (trial netlist).
+     - Region densities at placement. Every region was under its budget in
+       both revisions (runs 4 and 5), and with the logging revision in the
+       proposed outline (run 8). The floorplan check holds the budgets. It
+       passed for the base revision in run 21 and failed for the logging
+       revision on chain length in runs 22 and 23 (an open item).
    * - 3
      - The plan puts about 100 mW in the block, about 3 W/mm2 over the trie
        pairs, but one feed point per 50 um bump read 2.7% at 1.6 W/mm2 on
@@ -50,8 +55,11 @@ First review
        least the specification's power, adding only the shortfall. Write
        data is held still when no write is pending. The limits no longer
        add macro power.
-     - ``early IR estimate`` (trial netlist). Power and IR in ``sign-off,
-       first full pass``, with the per-macro power shown.
+     - Early IR estimate on the placed base revision: 0.96% VDD and 0.81%
+       VSS (run 3). Sign-off IR: 0.90% for the base revision (run 21, with
+       the frozen outline's feed points) and 0.98% for the logging
+       revision (run 23). Sign-off's workload power was 80.9 mW (run 21)
+       and 81.9 mW (run 23).
    * - 4
      - The two tables hold 1,024 entries, but random pair sets fail to
        place at 894 to 951 pairs (mean 921 over 40 trials), so a full
@@ -60,9 +68,11 @@ First review
      - The specification states the capacity that software can rely on
        (768 pairs), and each table's hash has a writable seed for
        rehashing.
-     - Model test of random pair sets up to 768 pairs in
-       ``model/test_model.py``, and bench run ``capacity`` with the pair
-       table at that fill (trial netlist).
+     - ``test_random_pair_sets_place_up_to_capacity`` in
+       ``model/test_model.py`` places 40 random sets of 768 pairs without a
+       rehash, with the first failing fill at 890 to 958 pairs (mean 920).
+       Bench run ``capacity`` with the pair table at that fill passed at
+       sign-off in run 21.
    * - 5
      - With ``rst_n`` low at edge T only, ``rst_q`` cleared E0 at T+1
        together with the later stages, so the header accepted at T+1 was
@@ -73,20 +83,23 @@ First review
        clears E1 to E12 and the control registers and qualifies every
        table write enable.
      - Bench runs ``reset_short`` and ``reset_long`` in mid-traffic with
-       writes in flight and a header in the first cycle after each release
-       (trial netlist).
+       writes in flight and a header in the first cycle after each release.
+       Both passed at sign-off in run 21, and the logging bench's
+       ``reset`` and ``reset_short`` in run 23.
    * - 6
      - The logging revision's sampling LFSR was not reset, so gate
        simulation from random flop states, or a lock-up state, gives a
        sampling sequence other than the model's.
      - serious
      - The LFSR resets to a fixed non-zero seed with the control registers.
-     - The logging revision's bench run ``log/reset``, which checks the
-       first twelve lookups after each of six resets against the sequence
-       from ``16'hACE1``, with ``log/sampling`` and ``log/reset_short``:
-       passed on RTL from all ones and from three random starts (Verilator
-       ``+verilator+rand+reset``). Gate netlists from random starts wait
-       for the logging revision's routed netlist (first full pass).
+     - The logging bench's ``reset`` run checks the first twelve lookups
+       after each of six resets against the sequence from ``16'hACE1``.
+       With ``sampling`` and ``reset_short`` it passes on RTL from all
+       ones and from three random starts (Verilator
+       ``+verilator+rand+reset``, rerun on 05a4bf7). Sign-off's gate
+       simulation ran every logging run on the synthesized and the final
+       netlist from all ones and from three random starts, and passed in
+       run 23.
    * - 7
      - In ``func`` the ``scan_out`` pins are driven by functional flops and
        ``test_mode`` had no budget, while the limits hold every port in
@@ -94,8 +107,8 @@ First review
      - moderate
      - The test pins get 470 ps delays in both modes beside the case
        analysis. The constant output bits are listed with their reason.
-     - ``signoff run --early`` in both modes in CI (trial netlist).
-       ``sign-off, first full pass``.
+     - ``signoff run --early`` in both modes in CI. Sign-off times both
+       modes and passed in run 21 (base) and run 23 (logging).
    * - 8
      - With the shift SDC read by the flow, an ICG whose test enable is held
        at 1 passes no edge in OpenSTA, so about 6,700 gated flops go
@@ -103,8 +116,12 @@ First review
      - serious
      - The flow reads one SDC with both clocks and with ``scan_en`` and
        ``test_mode`` free. Sign-off times each mode by case analysis.
-     - Shift-mode hold at FF after clock tree synthesis (+7.2 ps) and in
-       ``sign-off, first full pass`` (run 7: +1.0 ps at FF, +3.4 ps at SS).
+     - Shift-mode hold in run 7: +7.2 ps at FF and +16.4 ps at SS after
+       the clock tree, and +1.6 ps at FF and +3.4 ps at SS on the routed
+       design. Sign-off's slack check, which times both modes at both
+       corners, passed in runs 21 and 23, and the project's shift check
+       kept setup and hold checks on every scan flop at SS and FF in both
+       runs.
    * - 9
      - The class maps put ``rd_out`` and ``wd_in`` on every M4 track. A
        6 um channel leaves about 766 escape tracks for a 12.24 um pin block
@@ -113,10 +130,11 @@ First review
      - serious
      - The rule channel is about 20 um wide, and the class maps are flipped
        so that ``rd_out`` is at the top, next to the encoder.
-     - Global-route congestion of the rule channel with no overflow, and
-       detailed route with no markers there (first full pass). Run 7 routed
-       globally with no overflow once M6 and M7 kept more tracks, and
-       detailed routing ended with 0 violations.
+     - Global route with no overflow and detailed route with no markers.
+       Run 7 routed globally with no overflow once M6 and M7 kept more
+       tracks, and detailed routing ended with 0 violations. Runs 21 and
+       22 had no overflow either, and sign-off's router check read 0 in
+       runs 21 to 23.
    * - 10
      - The limits allow 100,000 and 108,000 cells, twice the estimates of
        50,000 and 54,000, so the size check passes far above them.
@@ -124,8 +142,8 @@ First review
      - No change. The limit is a ceiling at twice the estimate, because
        synthesis settings alone move the count by half. ``RANGE_ENTRIES``
        brings the count nearest 50,000, and utilization binds the area.
-     - Cell count at the first synthesis, recorded with the chosen
-       ``RANGE_ENTRIES`` (trial netlist).
+     - Cell count at the first synthesis (run 1): 45,922 at 32 range
+       entries and 49,388 at 48, so ``RANGE_ENTRIES`` is 48.
    * - 11
      - The outline was sized from 7,500 um2 of scan netlist. Routing growth
        of 8% to 24% and hold buffers on the 2,312 macro inputs give about
@@ -134,15 +152,16 @@ First review
      - The plan expects 8,700 um2 (core about 256 x 160 um, band 76 um),
        and the outline is fixed from the routed area of the first full
        pass.
-     - Routed cell area of ``sign-off, first full pass`` and the outline
-       derived from it (first full pass). Run 7 routed 9,305 um2, 47.5% of
-       the current free core, so the proposed core is 262.33 x 162.00 um.
+     - Routed cell area of the first full pass. Run 7 routed 9,305 um2,
+       47.5% of the 19,582 um2 of free core in its outline, and the core
+       was frozen at 262.33 x 162.00 um from it. In that core run 21 reads
+       41.5% and run 23 43.9%.
 
-Second review
+Further cases
 -------------
 
-A second review of the revised plan worked four more cases. Their fixes are
-described in Izola-ACL specification, Design decisions.
+Four more cases were found while the specification was written. Their fixes
+are described in Izola-ACL specification, Design decisions.
 
 .. list-table::
    :header-rows: 1
@@ -159,37 +178,43 @@ described in Izola-ACL specification, Design decisions.
        ``scan_clk`` and their shift hold was never checked.
      - serious
      - The shift mode sets only ``test_mode`` and leaves ``scan_en`` free.
-     - ``checks/shift_checked.tcl`` on the placed design: all 9,491 data
-       pins keep setup and hold checks on ``scan_clk`` with the shift SDC,
-       and only 577 do with a copy that also holds ``scan_en`` at 1 (trial
-       netlist). Shift-mode hold at SS and FF in ``sign-off, first full
-       pass``, and the flow's hold repair with ``scan_en`` free.
+     - ``checks/shift_checked.tcl``: every one of the 10,289 scan flops
+       kept setup and hold checks on ``scan_clk`` in shift at SS and FF in
+       run 7, and every scan flop did again in runs 21 and 23. The
+       comparison with a copy of the SDC that also holds ``scan_en`` at 1
+       is not in a run record.
    * - 2
      - Seeds written one edge after acceptance, with the control registers,
        would change the buckets read by the five lookups accepted just
        before the seed write.
      - serious
      - Seeds are written at E7 from the packet's own stage.
-     - Bench runs ``seeds`` and ``collide`` (trial netlist).
+     - Bench runs ``seeds`` and ``collide``. Both passed at sign-off in
+       run 21.
    * - 3
      - With a seeded XOR or CRC fold, keys that share a bucket under one
        seed share it under every seed, so rehashing cannot cure a failed
        insert. With one fold for both tables, the tables act as 256 groups
-       of four entries and random sets fail near 220 pairs.
+       of four entries.
      - serious
      - Each table has its own Toeplitz hash of the key with its own 30-bit
        seed.
-     - Model test of random pair sets up to 768 pairs and a rehash example
-       in ``model/test_model.py``, and bench run ``capacity`` (trial
-       netlist).
+     - Three tests in ``model/test_model.py`` pass.
+       ``test_seeds_partition_keys_differently`` requires that under 2% of
+       the key pairs sharing a bucket under one seed share one under
+       another (3,000 random keys).
+       ``test_random_pair_sets_place_up_to_capacity`` finds the first
+       failing fill at 890 to 958 pairs.
+       ``test_rehash_places_a_set_the_reset_seeds_cannot`` places five
+       keys after a rehash. Bench run ``capacity`` passed at sign-off in
+       run 21.
    * - 4
-     - The mesh was sized for 3 W/mm2 over the trie pairs, but the band
-       draws about 71 mW over 256 x 76 um with the logging revision, or
-       3.6 W/mm2.
+     - The mesh was sized for 3 W/mm2 over the trie pairs, but the planned
+       band draws about 71 mW over 256 x 76 um with the logging revision,
+       or 3.6 W/mm2.
      - serious
-     - The mesh is sized from a power map by region that includes the
-       logging revision's band (4 W/mm2).
-     - ``early IR estimate`` at placement: 0.96% VDD and 0.81% VSS for the
-       base revision, 1.06% and 0.81% with the logging revision's added
-       power (trial netlist). The IR check in ``sign-off, first full
-       pass``: 0.91% in run 7.
+     - The grid is sized for the densest logic, the logging revision's
+       east end, at about 5.5 W/mm2.
+     - Early IR estimate at placement: 0.96% VDD and 0.81% VSS for the
+       base revision (run 3). Sign-off IR: 0.90% for the base revision
+       (run 21) and 0.98% for the logging revision (run 23).
