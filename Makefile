@@ -227,7 +227,7 @@ include checks/checks.mk
 include flow/views.mk
 
 hand-off:
-	$(MAKE) --no-print-directory -j4 views views-check pin-table port-budget-table VIEW_REVISIONS="$(REVISIONS)"
+	$(MAKE) --no-print-directory -j4 views views-check views-tests pin-table port-budget-table VIEW_REVISIONS="$(REVISIONS)"
 
 # CI: the model's tests, the bench with coverage and mutants, the flow through placement with the
 # early sign-off of its constraints and taps, and the floorplan check of the placed design

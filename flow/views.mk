@@ -33,7 +33,7 @@ VIEW_FILES = $(VIEW_DESIGN).gds $(VIEW_DESIGN).v $(VIEW_DESIGN)_pg.v $(VIEW_DESI
 		$(foreach mode,$(VIEW_MODES),$(VIEW_DESIGN)_$(mode)_$(corner).sdc)) \
 	model_check.txt notes.txt
 
-.PHONY: views views-check pin-table port-budget-table
+.PHONY: views views-check views-tests pin-table port-budget-table
 views: $(foreach rev,$(VIEW_BUILT),$(addprefix $(VIEWS_DIR)/$(rev)/,$(VIEW_FILES)))
 	@echo "views: built $(or $(strip $(VIEW_BUILT)),no revision, none has a routed database yet)"
 
@@ -42,6 +42,11 @@ views-check: views
 	$(PYTHON) checks/views_check.py ports $(addprefix $(VIEWS_DIR)/,$(VIEW_BUILT))
 	$(if $(word 2,$(VIEW_BUILT)),$(PYTHON) checks/pin_compare.py \
 		$(foreach rev,$(VIEW_BUILT),$(VIEWS_DIR)/$(rev)/$(VIEW_DESIGN).lef))
+
+# Both checks shown failing on damaged copies of the first built revision's views
+views-tests: views
+	tests/test_views_check.sh $(VIEWS_DIR)/$(firstword $(VIEW_BUILT))
+	tests/test_pin_compare.sh $(VIEWS_DIR)/$(firstword $(VIEW_BUILT))/$(VIEW_DESIGN).lef
 
 pin-table: $(VIEWS_DIR)/izola_acl/$(VIEW_DESIGN).lef
 	$(PYTHON) tools/pin_table.py $< $(PIN_TABLE) --revision izola_acl
