@@ -422,3 +422,57 @@ registers (39.8 / 21.8 ps), SLVT 12.7% and the four-state runs of the RTL
 and the netlist passed;
 utilization (43.9%) and the floorplan check's chain band failed, as in run
 22.
+
+Release make signoff (runs 24 and 25)
+-------------------------------------
+
+Runs 24 (base) and 25 (logging) are one ``make signoff`` from a clean clone
+of 91978f9 in an empty build folder, started at 02:17 on 15 cores. The clone
+was pulled to f940e7c during detailed routing (tests of the views check and
+the pin comparison in ``make hand-off``, documents) and to fbca95b after
+sign-off (``signoff/pending``). Neither changed a stage's inputs. Sign-off
+of both revisions ended at about 06:34, a little over four hours in. Up to
+global routing the logs of both revisions equal those of runs 21 and 22
+line for line, apart from run times. The base revision's fill step ran for
+the first time with 90e5afe's ECO.
+
+Sign-off::
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+      fail slew/func/TT 60.471 ps (at most 60), u_vector_pipe.gen_stage[7].u_stage.gen_slice[1].slice_data[44]$_SDFF_PP0_/CLK; 1 of 10962 pins over
+      fail slew/shift/TT (the same pin)
+
+The logging revision failed by 0.5 ps at one clock pin, where run 23 had
+passed with 58.9 ps on the same stage inputs. The ECO re-routes every
+signal net, and its result did not repeat exactly (its slew repair found
+15 violations here and 17 in run 23). The pin is on the leaf net
+``clknet_4_9__leaf_...gen_slice[1].slice_clk``, a ``BUFx8_ASAP7_75t_L`` at
+(138.5, 10.0) um with five registers near x = 117 um and this one at
+(199.3, 8.9) um, 61 um away. Run 23 had flagged the same leaf. The fix
+belongs at the clock tree step (a register that far from its leaf gets a
+buffer of its own or the nearer leaf of its gated branch), and changing it
+reruns both revisions from the clock tree, about three hours. It was not
+started in this session.
+
+==========================  =====================  =====================
+Figure                      Base (run 24)          Logging (run 25)
+==========================  =====================  =====================
+Verdict                     PASS, 29               FAIL, 28 (clocks)
+Setup, SS                   +33.6 ps               +37.8 ps
+Hold, SS / FF               +23.2 / +8.4 ps        +28.3 / +8.3 ps
+Clock-pin slew, TT          44.7 ps                60.5 ps
+Electrical                  pass (worst 276 ps)    pass (worst 271 ps)
+Router check, DRC, LVS      0, pass, pass          0, pass, pass
+Power, workload             80.9 mW                81.9 mW
+IR drop                     0.90%                  0.99%
+Cell area                   8,597.0 um2            9,103.2 um2
+Port registers SS / FF      25.3 / 23.9 ps         37.7 / 20.0 ps
+Utilization                 41.5%                  43.9%
+SLVT share                  10.9%                  12.7%
+Scan shift                  1,055 bits, 0 wrong    1,054 bits, 0 wrong
+Floorplan check             pass                   fail (chains 685/686)
+==========================  =====================  =====================
+
+Both revisions' four-state runs of the RTL and the netlist, and their shift
+timing checks, passed. Utilization failed in both, as in runs 21 to 23.

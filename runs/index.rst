@@ -7,33 +7,35 @@ setup uncertainty. Hold is at the fast corner where a clock tree exists.
 Area is the standard-cell area without taps, fill or decap. The records
 below the table give the tool lines, the diagnosis and the fix.
 
-===  ==========  =======  ================  ========  ======  ======  ========  =====  ========  ================================
-No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  DRC    Area um2  Record
-===  ==========  =======  ================  ========  ======  ======  ========  =====  ========  ================================
-1    2026-12-21  69dc107  synthesis         +293.6    0       n/a     n/a       n/a    ~6,000    `first synthesis`_
-2    2026-12-21  0d8fab9  detailed place    n/a       n/a     n/a     n/a       n/a    n/a       `first placement`_ (failed)
-3    2026-12-21  8db5b14  detailed place    +11.8     0       n/a     0 (GRT)   n/a    6,978     `first placement`_
-4    2026-12-22  19e27b1  detailed place    -29.6     -659.7  n/a     n/a       n/a    8,042     `logging revision placed`_
-5    2026-12-22  19e27b1  detailed place    +2.3      0       n/a     n/a       n/a    8,450     `logging revision placed`_
-6    2026-12-22  9e5cf8f  global route      n/a       n/a     n/a     stopped   n/a    n/a       `first route`_ (stopped)
-7    2026-12-22  9e5cf8f  GDS               -94.1     -3163   +0.4    0         0      9,305     `first route`_
-8    2026-12-22  117493e  detailed place    -84.9     -5300   n/a       n/a       n/a    8,576     `logging revision placed`_
-9    2026-12-22  ce1cb42  global place      n/a       n/a     n/a     n/a       n/a    n/a       `closure`_ (failed)
-10   2026-12-22  ce1cb42  detailed place    n/a       n/a     n/a     n/a       n/a    7,738     `closure`_
-11   2026-12-22  ce1cb42  clock tree        +36.6     0       +10.5   n/a       n/a    n/a       `closure`_ (stopped)
-12   2026-12-22  ce1cb42  clock tree        +36.5     0       +12.8   n/a       n/a    n/a       `closure`_ (stopped)
-13   2026-12-22  ac42854  global route      +5.6      0       +15.0   0         n/a    8,741     `closure`_
-14   2026-12-22  373462d  GDS, sign-off     +37.0     0       +10.5   0         34,394 8,744     `closure`_ (base)
-15   2026-12-22  373462d  GDS, sign-off     +47.0     0       +6.9    0         34,953 9,276     `closure`_ (logging)
-16   2026-12-22  c7d2989  clock tree        n/a       n/a     n/a     n/a       n/a    n/a       `closure`_ (stopped)
-17   2026-12-22  901639b  clock tree        n/a       n/a     n/a     n/a       n/a    n/a       `closure`_ (base)
-18   2026-12-22  d81131c  GDS, sign-off     +22.4     0       +7.5    0         0      8,585     `closure`_ (base)
-19   2026-12-22  d81131c  GDS, sign-off     +45.2     0       +6.0    0         0      9,105     `closure`_ (logging)
-20   2026-12-22  5246c8c  clock tree        +38.9     0       +13.9   n/a       n/a    n/a       `closure`_ (base)
-21   2026-12-22  67c220f  GDS, sign-off     +28.1     0       +9.4    0         0      8,597     `closure`_ (base)
-22   2026-12-22  67c220f  GDS, sign-off     +20.1     0       +9.1    0         0      9,104     `closure`_ (logging)
-23   2026-12-23  90e5afe  GDS, sign-off     +43.7     0       +8.4    0         0      9,104     `closure`_ (logging)
-===  ==========  =======  ================  ========  ======  ======  ========  =====  ========  ================================
+===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
+No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  DRC     Area um2  Record
+===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
+1    2026-12-21  69dc107  synthesis         +293.6    0       n/a     n/a       n/a     ~6,000    `first synthesis`_
+2    2026-12-21  0d8fab9  detailed place    n/a       n/a     n/a     n/a       n/a     n/a       `first placement`_ (failed)
+3    2026-12-21  8db5b14  detailed place    +11.8     0       n/a     0 (GRT)   n/a     6,978     `first placement`_
+4    2026-12-22  19e27b1  detailed place    -29.6     -659.7  n/a     n/a       n/a     8,042     `logging revision placed`_
+5    2026-12-22  19e27b1  detailed place    +2.3      0       n/a     n/a       n/a     8,450     `logging revision placed`_
+6    2026-12-22  9e5cf8f  global route      n/a       n/a     n/a     stopped   n/a     n/a       `first route`_ (stopped)
+7    2026-12-22  9e5cf8f  GDS               -94.1     -3163   +0.4    0         0       9,305     `first route`_
+8    2026-12-22  117493e  detailed place    -84.9     -5300   n/a     n/a       n/a     8,576     `logging revision placed`_
+9    2026-12-22  ce1cb42  global place      n/a       n/a     n/a     n/a       n/a     n/a       `closure`_ (failed)
+10   2026-12-22  ce1cb42  detailed place    n/a       n/a     n/a     n/a       n/a     7,738     `closure`_
+11   2026-12-22  ce1cb42  clock tree        +36.6     0       +10.5   n/a       n/a     n/a       `closure`_ (stopped)
+12   2026-12-22  ce1cb42  clock tree        +36.5     0       +12.8   n/a       n/a     n/a       `closure`_ (stopped)
+13   2026-12-22  ac42854  global route      +5.6      0       +15.0   0         n/a     8,741     `closure`_
+14   2026-12-22  373462d  GDS, sign-off     +37.0     0       +10.5   0         34,394  8,744     `closure`_ (base)
+15   2026-12-22  373462d  GDS, sign-off     +47.0     0       +6.9    0         34,953  9,276     `closure`_ (logging)
+16   2026-12-22  c7d2989  clock tree        n/a       n/a     n/a     n/a       n/a     n/a       `closure`_ (stopped)
+17   2026-12-22  901639b  clock tree        n/a       n/a     n/a     n/a       n/a     n/a       `closure`_ (base)
+18   2026-12-22  d81131c  GDS, sign-off     +22.4     0       +7.5    0         0       8,585     `closure`_ (base)
+19   2026-12-22  d81131c  GDS, sign-off     +45.2     0       +6.0    0         0       9,105     `closure`_ (logging)
+20   2026-12-22  5246c8c  clock tree        +38.9     0       +13.9   n/a       n/a     n/a       `closure`_ (base)
+21   2026-12-22  67c220f  GDS, sign-off     +28.1     0       +9.4    0         0       8,597     `closure`_ (base)
+22   2026-12-22  67c220f  GDS, sign-off     +20.1     0       +9.1    0         0       9,104     `closure`_ (logging)
+23   2026-12-23  90e5afe  GDS, sign-off     +43.7     0       +8.4    0         0       9,104     `closure`_ (logging)
+24   2026-12-23  91978f9  GDS, sign-off     +33.6     0       +8.4    0         0       8,597     `closure`_ (base)
+25   2026-12-23  91978f9  GDS, sign-off     +37.8     0       +8.3    0         0       9,103     `closure`_ (logging)
+===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
 is from a trial global route (``-allow_congestion``) on the placed
@@ -42,8 +44,8 @@ database. Runs 4 and 5 are the base and the rule-logging revision at
 places the logging revision in the outline proposed for RTL freeze. Runs 9
 to 13 are the base revision in the frozen outline, in the working checkout,
 with slack from the flow's own estimate after the stage's repair; runs 9 to
-12 had uncommitted changes on top of ce1cb42 that landed in ac42854. Runs
-17 and 20 are the base revision's clock tree step in the working checkout,
+12 had uncommitted changes on top of ce1cb42 that landed in ac42854. Runs 
+17 and 20 are the base revision's clock tree step in the working checkout, 
 with the flow's own estimate; run 17 had the chain-end change of 901639b
 uncommitted, run 20 the leaf-buffer change of 5246c8c. Runs 18 and 19 are one
 ``make signoff`` in a clean clone; their slack and hold are sign-off's (setup
@@ -52,7 +54,11 @@ one ``make signoff`` from an empty build folder, with the same readings.
 Run 23 is the logging revision's fill step, final stage and sign-off again
 at 90e5afe, on run 22's earlier stages (same input hashes), with the
 sign-off configuration of 305d75d (feed points of the frozen outline) and
-the record of 29d9045. Trials that started from another run's database (the
+the record of 29d9045. Runs 24 and 25 are one ``make signoff`` from a
+clean checkout of 91978f9 in an empty build folder, with the same readings
+as runs 18 to 22 (their clone was brought forward to f940e7c during
+detailed routing and to fbca95b after sign-off, which changed no stage's
+inputs). Trials that started from another run's database (the
 ECO trials and the margin trial on run 7, the IR estimate on run 3) have no
 row of their own and are recorded with that run. n/a marks a figure that
 the stage does not give.
