@@ -11,11 +11,9 @@ the middle of the south edge, and the north edge, lined by the SRAM macros,
 has no pins. The behaviour at the ports is defined in Izola-ACL interface and
 the internals in Izola-ACL specification.
 
-Every measured figure names its run, as numbered in Izola-ACL runs. Runs 18
-(base) and 19 (rule logging) are the latest routed runs, in the frozen
-outline (commit d81131c). The port budget figures below still come from run
-7, the first routed base revision (commit 9e5cf8f), in a smaller outline,
-and have not been taken again.
+Every measured figure names its run, as numbered in Izola-ACL runs. The
+release figures come from runs 24 (base) and 25 (rule logging), one
+``make signoff`` from a clean checkout of 91978f9 in the frozen outline.
 
 Revisions
 ---------
@@ -31,15 +29,16 @@ boundary.
 =============  =================  ==================  =================  ==========  ======
 Revision       Build name         Define              Cells (synthesis)  Scan flops  Run
 =============  =================  ==================  =================  ==========  ======
-base           ``izola_acl``      none                49,550             10,289      run 4
-rule logging   ``izola_acl_log``  ``IZOLA_RULE_LOG``  52,549             10,962      run 5
+base           ``izola_acl``      none                49,536             10,289      run 24
+rule logging   ``izola_acl_log``  ``IZOLA_RULE_LOG``  52,535             10,962      run 25
 =============  =================  ==================  =================  ==========  ======
 
-Choose the base revision unless the DPU uses rule logging. Software written
-for the logging revision also runs on the base revision, where the log
-opcodes leave the packet unchanged and the ``log`` and ``log_rule`` bits
-read 0. The logging revision has been placed in the frozen outline (run 8)
-but not yet routed, so it has no views and no measured power or timing.
+The cell counts are the synthesized netlist's instances without the 14
+SRAM macros. The first stepping takes the base revision, because the format
+of the log record still awaits the cloud operator's approval. Choose the
+logging revision only once the DPU uses rule logging. Software written for
+the logging revision also runs on the base revision, where the log opcodes
+leave the packet unchanged and the ``log`` and ``log_rule`` bits read 0.
 
 Clocks and modes
 ----------------
@@ -55,13 +54,17 @@ Clock         Period    Use
 header crosses both edges without synchronization. ``scan_clk`` comes from
 the tester and can be left still in functional use.
 
-==========  =============  ===========  ============
-Mode        ``test_mode``  ``scan_en``  Clock
-==========  =============  ===========  ============
-functional  0              0            ``clk_core``
-shift       1              1            ``scan_clk``
-capture     1              0            ``scan_clk``
-==========  =============  ===========  ============
+==========  =============  ===========  ============  =======================
+Mode        ``test_mode``  ``scan_en``  Clock         Timed in sign-off mode
+==========  =============  ===========  ============  =======================
+functional  0              0            ``clk_core``  ``func``
+shift       1              1            ``scan_clk``  ``shift``
+capture     1              0            ``scan_clk``  ``shift``
+==========  =============  ===========  ============  =======================
+
+Sign-off's ``shift`` mode holds only ``test_mode`` at 1 and leaves
+``scan_en`` free, so the shift and the capture cycles are both timed at
+100 MHz in it.
 
 The two clocks meet in a plain AND-OR mux near the south pin group, and one
 tree drives every flop and the 14 macro clock pins from there. The mux is not
@@ -101,8 +104,8 @@ The generated SDC files of the views restate these budgets against the clock
 at the pin, so each number includes the insertion delay of its corner. STA
 takes the late arrival for maximum delays and the early one for minimum
 delays, and so do these files. All figures below are in ps and come from
-the views of run 21 (base) and run 22 (rule logging); the table is generated
-from those SDC files by ``tools/port_budget_table.py`` (``make hand-off``).
+the views of runs 24 and 25. The table is generated from those SDC files by
+``tools/port_budget_table.py`` (``make hand-off``).
 
 .. include:: port_budgets.rst
 
@@ -150,8 +153,8 @@ first load goes in this order.
    valid 0.
 3. Write the control word with enable 1 and the required default verdict.
 
-With ``RANGE_ENTRIES`` at 48, a full load is 3,253 packets, or about 3.1 us
-back to back. After a later reset the SRAM tables, the ranges and the deny
+With ``RANGE_ENTRIES`` at 48, a full load is 3,252 packets in the base
+revision and 3,255 in the logging revision, or about 3.1 us back to back. After a later reset the SRAM tables, the ranges and the deny
 mask keep their content, but the offsets, any changed seeds and the control
 word must be written again. Pair updates and rehashing are described in
 Izola-ACL interface, Bucket tables and Ordering.
@@ -165,25 +168,27 @@ Scan
 
 Every flop is an ``SDFH`` scan flop, and chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``. The chains are stitched by location after placement, so
-their lengths and order belong to the netlist of each run. The SRAMs are not
-in the chains.
+their lengths and order belong to the netlist of each run. Each chain starts
+at a header input register and ends at a header output register. The SRAMs
+are not in the chains.
 
-=========  =====  ==================================  ======
-Chains     Flops  ``scan_out`` after a full load      Run
-=========  =====  ==================================  ======
-0 to 14    643    complement of what ``scan_in`` fed  run 21
-15         644    what ``scan_in`` fed                run 21
-=========  =====  ==================================  ======
+=============  =========  =====  ==================================  ======
+Revision       Chains     Flops  ``scan_out`` after a full load      Run
+=============  =========  =====  ==================================  ======
+base           0 to 14    643    complement of what ``scan_in`` fed  run 24
+base           15         644    what ``scan_in`` fed                run 24
+rule logging   7, 15      686    what ``scan_in`` fed                run 25
+rule logging   others     685    complement of what ``scan_in`` fed  run 25
+=============  =========  =====  ==================================  ======
 
 ``SDFH`` has only a QN output, so every flop inverts the bit it passes on.
 With no inverter between flops, a chain of odd length hands out the
 complement of its input, and neighbouring flops hold opposite polarities.
 The pattern generator must take each flop's polarity from the delivered
 netlist. A full load takes as many ``scan_clk`` cycles as the longest chain
-has flops. Each chain starts at a header input register and ends at a header
-output register. The netlists of runs 21 and 22 shift a random pattern
-through all 16 chains in simulation with no mismatch; the logging revision's
-chains hold 685 (14 chains) and 686 flops (chains 7 and 15).
+has flops (644 in the base revision, 686 in the logging revision). The
+netlists of runs 24 and 25 shift a random pattern through all 16 chains
+in simulation with no mismatch.
 
 Power
 -----
@@ -192,51 +197,47 @@ The block has one supply domain, ``VDD`` and ``VSS``, with no power gating.
 The mesh is on M8 (horizontal) and M9 (vertical), which carry no signals. The
 M9 straps are 1.6 um wide on a 6.25 um pitch for each rail, VDD and VSS
 alternating, and they are the supply pins of the block (see Pins). The chip
-places its bumps straight over them, and every 16 um pad covers at least two
-straps of its rail.
+places its bumps straight over them.
 
 The IR figure assumes the bumps of each rail on a 50 um pitch, each a 16 um
 pad, with the VSS bumps offset from the VDD bumps by half a pitch in both
-directions and one VDD bump at the die centre. The analysis is static and
-holds the M9 straps under each pad at the supply. With another bump pitch or
-map the figure changes. The feed points can then be rewritten from the
-routed database with ``flow/scripts/bump_sources.py`` (``--pitch``,
+directions and one VDD bump at the die centre. Each VDD pad covers three
+VDD straps and each VSS pad two VSS straps. The analysis is static and holds
+the M9 straps under each pad at the supply. With another bump pitch or map
+the figure changes. The feed points can then be rewritten from the routed
+database with ``flow/scripts/bump_sources.py`` (``--pitch``,
 ``--vdd-origin``) and the IR check run again.
 
 ====================================  ========  ================  ======
 Figure                                Limit     Measured          Run
 ====================================  ========  ================  ======
-Power, workload, TT, base revision              80.9 mW           run 21
-of which the 14 SRAM macros                     43.2 mW           run 21
-Static IR drop, worse rail            2%        0.99%             run 21
-Power, workload, rule logging                   81.9 mW           run 23
-Static IR drop, rule logging          2%        0.98%             run 23
+Power in the workload, TT, base                 80.9 mW           run 24
+of which the 14 SRAM macros                     43.2 mW           run 24
+Static IR drop, worse rail, base      2%        0.90%             run 24
+Power in the workload, rule logging             81.9 mW           run 25
+of which the 14 SRAM macros                     43.2 mW           run 25
+Static IR drop, rule logging          2%        0.99%             run 25
 ====================================  ========  ================  ======
 
-Run 21 took the base revision's drop with feed points that
-``bump_sources.py`` had written in the outline before the freeze (two
-straps under each pad), and run 22 the logging revision's with ideal
-supplies over its M9 pins, since its configuration held no feed points.
-Both configurations carry the frozen outline's feed points since 305d75d;
-with them, sign-off's ``ir`` check alone on run 21's database read 0.90%
-(VSS; VDD 0.88%).
-
-The drop counts from the pads to the cells and is the share of the block.
-The chip budgets its own drop, from the supply through the package and the
-bumps, on top of it. The macro power is what the typical-only fakeram views
-state, raised to the 3.0 mW of the specification for each rule map, so the
-power and the IR drop are estimates. The activity comes from a simulation
-without cell delays and leaves out glitch power.
+The drop counts from the pads to the cells. The requirements give 2% of the
+supply on each rail to the whole path, and the block uses at most 0.99% of
+it, so the chip must keep its own drop, from the supply through the package
+and the bumps to the pads, within the remaining 1.0%. The macro power is
+what the typical-only fakeram views state, raised to the 3.0 mW of the
+requirements for each rule map, so the power and the IR drop are estimates.
+The activity comes from a simulation without cell delays and leaves out
+glitch power.
 
 Hand-off views
 --------------
 
 ``make views`` builds the views of every revision that has a routed
 database into ``build/views/<revision>/``, and ``make hand-off`` adds the
-port check, the pin comparison between the revisions and the pin table. The
-views of both revisions were built from the databases of runs 21 and 22 by
-that run's ``make hand-off``; their ports agree in every view and their
-1,065 pins are alike.
+port check, the pin comparison between the revisions, the tests of both
+checks on damaged copies of the views, and the pin table. The views of both
+revisions were built from the databases of runs 24 and 25 by that run's
+``make hand-off``. Their ports agree in every view, and their 1,065 pins
+are alike.
 
 .. list-table::
    :header-rows: 1
@@ -270,9 +271,11 @@ that run's ``make hand-off``; their ports agree in every view and their
    * - Timing models
      - ``izola_acl_ss_100c.lib``, ``izola_acl_ff_0c.lib``
      - SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-     - The routed block with that SPEF. Both clocks in one cell, the
-       block's insertion delay in every arc, no OCV derates and no clock
-       uncertainty. Setup and hold are scalar for an ideal input edge.
+     - The routed block with that SPEF, written in a session of its own for
+       each corner from the clock definitions alone (no driving cell). Both
+       clocks in one cell, the block's insertion delay in every arc, no OCV
+       derates and no clock uncertainty. Setup and hold are scalar for an
+       ideal input edge.
    * - Constraints
      - ``izola_acl_func_<corner>.sdc``, ``izola_acl_shift_<corner>.sdc``
      - SS, FF
@@ -293,33 +296,45 @@ once it is propagated.
 
 The model check compares every port arc of the models with the routed block
 in the conditions of the model, and again with the OCV derates of the
-functional constraints applied to the block.
+functional constraints applied to the block. The table gives the largest
+difference of each, in ps, with its arc.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 18 24 18 20 10
+   :widths: 12 8 14 22 14 22
 
-   * - Corner
-     - Largest difference from the block
+   * - Revision
+     - Corner
+     - Against the block
      - Arc
-     - Largest difference from the derated block
+     - Against the derated block
      - Arc
-     - Run
-   * - SS
-     - 3.2 ps
-     - ``clk_core`` to ``hdr_out_data``
-     - 40.3 ps
-     - setup of ``hdr_in_valid``
-     - run 21
-   * - FF
-     - 1.6 ps
-     - ``clk_core`` to ``hdr_out_data``
-     - 22.1 ps
-     - see ``model_check.txt``
-     - run 21
+   * - base
+     - SS
+     - 3.2
+     - ``clk_core`` to ``hdr_out_data[0]``, rise
+     - 40.1
+     - setup of ``hdr_in_valid``, fall
+   * - base
+     - FF
+     - 1.6
+     - ``clk_core`` to ``hdr_out_data[0]``, rise
+     - 21.9
+     - hold of ``hdr_in_valid``, fall
+   * - rule logging
+     - SS
+     - 9.8
+     - ``clk_core`` to ``hdr_out_data[255]``, rise
+     - 31.6
+     - hold of ``hdr_in_data[255]``, fall
+   * - rule logging
+     - FF
+     - 5.0
+     - ``clk_core`` to ``hdr_out_data[255]``, rise
+     - 17.1
+     - hold of ``hdr_in_data[255]``, fall
 
-The logging revision's models (run 22) read at most 9.7 ps (SS) and 5.0 ps
-(FF) from its block, and 31.7 ps and 17.1 ps from the derated block.
+The figures are from the views of runs 24 and 25.
 
 Against the block, setup and hold agree exactly and the clock-to-output
 arcs of the model are later. Against the derated block the model asks for
@@ -329,8 +344,9 @@ difference with its own derates or with margin at the boundary.
 Pins
 ----
 
-The table below is generated from the LEF abstract of the views of run 21,
-in the frozen outline (unchanged from run 18's).
+The table below is generated from the LEF abstract of the base revision's
+views of run 24 by ``tools/pin_table.py``. The logging revision's pins are
+the same by ``checks/pin_compare.py``.
 
 .. include:: pins.rst
    :start-line: 4
@@ -338,14 +354,16 @@ in the frozen outline (unchanged from run 18's).
 Known limits
 ------------
 
-Both revisions are signed off: the base revision in run 21 and the logging
-revision in run 23. Run 22 of the logging revision missed the slew limit
-at three pins (361.6 ps against 320 ps) on a delay cell that the ECO used
-as a wire repeater; the flow is fixed in 90e5afe (see Izola-ACL runs,
-Closure). The hand-off views of the logging revision were built from run
-22's database, not from run 23's; its pins are the same. The full list of
-open items is in Izola-ACL 1.0 release notes, Open items.
+The full list of open items, with their causes, is in Izola-ACL 1.0 release
+notes, Open items.
 
+* The design is not signed off at every target. Utilization is 41.5%
+  (base) and 43.9% (logging) against 44% and 48%, and the logging
+  revision's chains of 685 and 686 flops miss the floorplan check's band of
+  540 to 660. Neither changes the views or the boundary.
+* The logging revision's worst clock pin reads 60.5 ps of slew at TT against
+  the 60 ps limit (run 25), so that revision failed sign-off on one pin.
+  Run 23 read 58.9 ps from the same stage inputs.
 * The SRAM views are typical only, and the macros have no layout. Timing
   through the SRAMs at SS and FF, the macro power and the IR drop are
   estimates.
@@ -353,4 +371,9 @@ open items is in Izola-ACL 1.0 release notes, Open items.
   OCV derates or clock uncertainty (see Hand-off views).
 * The IR drop rests on an assumed bump map (see Power). Dynamic drop is not
   measured.
+* The clock mux is not glitch-free, so ``test_mode`` may change only while
+  both clocks are held low.
+* The bucket tables were shown to place 40 random sets of 768 pairs without
+  a rehash in the reference model's test. Structured sets can need a rehash
+  (Izola-ACL interface, Bucket tables).
 * Scan tests run at 100 MHz only, and the SRAMs have no test of their own.
