@@ -11,71 +11,82 @@ table word each. The block is one flat level, `izola_acl`, on ASAP7 at
 revisions built from one source: the base revision and the rule-logging
 revision (`IZOLA_RULE_LOG`).
 
-![Routed base revision: the macro wall along the north edge with its channels, the bucket and class-map macros on the south edge, cell density in blue, the clock tree in red, header pins on the west and east edges](doc/images/izola_acl_routed.png)
+<p>
+<img src="doc/images/izola_acl_routed.png" width="49%" alt="Routed base revision: the macro wall along the north edge with its channels, the bucket and class-map macros on the south edge, cell density in blue, the clock tree in red">
+<img src="doc/images/izola_acl_log_routed.png" width="49%" alt="Routed rule-logging revision in the same outline">
+</p>
 
-The picture is drawn from run 21's final database by
-`flow/scripts/layout_picture.py` (`make picture`); the logging revision's is
-`doc/images/izola_acl_log_routed.png` (run 23).
+The base revision (left, run 24) and the rule-logging revision (right, run
+25) in the frozen outline, drawn from the final databases by
+`flow/scripts/layout_picture.py` (`make picture`). The ten tall macros form
+the wall along the north edge, and the logic lives in the band along the
+south edge and in the channels between the macros.
 
-**Status: both revisions are signed off; release 1.0 is not made.** One
-`make signoff` from an empty build folder (runs 21 and 22; stage inputs
-equal to commit 67c220f by hash) gave `SIGNOFF PASS izola_acl: 29 passed`
-for the base revision, with setup +28.1 ps at SS, hold +9.4 ps at FF and
-clock-pin slew 43.8 ps at TT. The logging revision failed there on three
-pins at 361.6 ps against the 320 ps slew limit: the ECO's new slew repair
-had the kit's delay cells free and used one as a wire repeater. With that
-fixed (90e5afe), its ECO, final stage and sign-off ran again (run 23, the
-earlier stages reused by hash) and gave `SIGNOFF PASS izola_acl_log: 29
-passed`, with setup +43.7 ps and hold +8.4 ps. Still open: utilization is
-under its target in both revisions in the frozen outline (cells are not
-padded), the logging revision's scan chains (685 and 686 flops) lie outside
-the floorplan check's band of 540 to 660 taken from the architecture's
-"about 600", and the base revision's fill step has not been run with
-90e5afe's ECO. Every open item is in `signoff/pending` or the release note
-with its figure. The pins of both revisions are identical by the project's
-comparison.
+## Status
+
+Release 1.0 is not made, and the design is not signed off at every target
+of the requirements. One `make signoff` from a clean checkout of 91978f9
+(runs 24 and 25) built both revisions. The sign-off command passed the
+base revision and failed the logging revision on one clock pin:
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The logging revision's worst clock pin reads 60.5 ps of slew at TT against
+the 60 ps limit. Run 23 had signed it off with 58.9 ps from the same stage
+inputs, but the routed result does not repeat exactly, and 1.1 ps of margin
+was not enough. `signoff run --release` then passed the base revision
+(`SIGNOFF PASS izola_acl: 29 passed`) and failed the logging revision on
+the same pin.
+
+Two further targets that the project's own checks measure are missed.
+Utilization is 41.5% in the base revision against 44% and 43.9% in the
+logging revision against 48%, each to be met within one point. The outline
+was frozen from run 7's routed cell area, and closure has since needed
+fewer cells, which are not padded. The logging revision's 16 scan chains
+hold 685 and 686 flops, outside the floorplan check's band of 540 to 660
+flops. That band comes from the plan's chains of about 600 flops for the
+base revision. Every open item is listed in `signoff/pending` and in the
+release note (`doc/release.rst`) with its figure and cause. The pins of the
+two revisions are identical by the project's comparison.
 
 ## Targets and results
 
-Figures name the run (see `runs/index.rst`). Run 21 is the base revision
-of one `make signoff` whose stage inputs equal commit 67c220f; run 23 is the
-logging revision from the fill step on at 90e5afe (configuration and
-record of 29d9045), on run 22's earlier stages. Sign-off figures are from
-`signoff run signoff/NAME.toml`.
+All figures come from runs 24 and 25 (see `runs/index.rst`), one
+`make signoff` at commit 91978f9. Sign-off figures are those of
+`signoff run signoff/NAME.toml`, and the rest come from the project's own
+checks. Targets are those of the requirements, and limits that the
+requirements leave to sign-off are marked as sign-off limits.
 
-| Target | Specification | Base, run 21 | Logging, run 23 |
+| Target | Requirement | Base, run 24 | Logging, run 25 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks (run 22: FAIL, 3 slew pins) |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +28.1 ps | +43.7 ps |
-| Hold at SS, TT and FF | slack >= 0 | +9.4 ps at FF | +8.4 ps at FF |
-| Shift mode, 100 MHz | slack >= 0 | setup +8,004 ps at SS, hold +9.4 ps at FF | setup +8,403 ps, hold +9.5 ps |
-| Clock-pin slew at TT | at most 60 ps | 43.8 ps | 58.9 ps |
-| Slew, capacitance | Liberty's limits | pass (worst 298 ps at SS) | pass (worst 271 ps at SS) |
-| Port-register skew | 5% of the period (47.05 ps) | sign-off: pass; own check 27.0 ps SS, 24.2 ps FF | sign-off: pass; own check 39.8 ps SS, 21.8 ps FF |
-| Throughput | 1,060 M lookups/s | 1,000 lookups per 1,000 cycles, 1,062.7 M/s | 1,062.7 M/s |
-| Latency | at most 14 cycles, equal for every slot | 12 cycles in every run | 12 cycles |
-| Cells | about 50,000 (logging about 54,000) | 49,536 at synthesis | 52,535 at synthesis |
-| Utilization (cells over core less macros) | 44% (logging 48%), within one point | 41.5%: open | 43.9%: open |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | FAIL, 28 checks passed, clocks failed (one pin) |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +33.6 ps | +37.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +23.2 ps at SS, +8.4 ps at FF | +28.3 ps at SS, +8.3 ps at FF |
+| Shift mode at 100 MHz | slack >= 0 | setup +7,996 ps at SS, hold +8.4 ps at FF | setup +8,397 ps at SS, hold +8.9 ps at FF |
+| Clock-pin slew at TT | at most 60 ps (sign-off limit) | 44.7 ps | 60.5 ps at one pin: failed |
+| Slew and capacitance | Liberty's limits (sign-off) | 0 pins over (worst slew 276 ps at SS) | 0 pins over (worst slew 271 ps at SS) |
+| Port-register skew | 5% of the period, 47.05 ps (sign-off limit) | 36.1 ps at SS; own check 25.3 ps SS, 23.9 ps FF | 33.1 ps at SS; own check 37.7 ps SS, 20.0 ps FF |
+| Throughput | 1.06 G lookups/s | 1,000 lookups per 1,000 cycles, 1,062.7 M/s | 1,062.7 M/s |
+| Latency | at most 14 cycles, equal for every slot | 12 cycles for every slot | 12 cycles |
+| Cells at synthesis | about 50,000 (logging about 54,000), estimates | 49,536 (14 macros aside) | 52,535 |
+| Utilization (cells over the core less the macros) | 44% (logging about 48%), within one point | 41.5%: missed | 43.9%: missed |
 | SLVT share | at most 32% of instances | 10.9% | 12.7% |
-| Static IR drop | 2% per rail | 0.99% with feed points of run 7's outline; 0.90% with the frozen outline's (the ir check alone, 305d75d) | 0.98%, feed points of the frozen outline |
-| Power, workload | about 100 mW (estimate) | 80.9 mW, of which macros 43.2 mW | 81.9 mW, of which macros 43.2 mW |
+| Static IR drop | 2% per rail | 0.90% | 0.99% |
+| Power in the workload at TT | no limit (plan: about 100 mW, estimate) | 80.9 mW, macros 43.2 mW | 81.9 mW, macros 43.2 mW |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0, pass, pass |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 100%, 100% |
-| Coverage | 90% lines and branches | 100% (222 lines), 100% (89 branches) | 100%, 100% |
-| Scan | 16 chains, full scan | 16 chains of 643 and 644 flops shift end to end | 16 chains of 685 and 686 flops shift end to end; floorplan check's band: open |
+| Mutants caught | at least 85%, 70% in control (sign-off limits) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| Coverage | 90% of lines and branches (sign-off limits) | 100% (222 lines), 100% (89 branches) | 100% (263 lines), 100% (101 branches) |
+| Scan | 16 chains, full scan | 16 chains of 643 and 644 flops shift end to end | 16 chains of 685 and 686 flops shift end to end, outside the floorplan check's band |
 
-The IR figures rest on the feed points that each configuration held in its
-run. Since 305d75d both configurations carry the feed points that
-`flow/scripts/bump_sources.py` writes on the frozen outline's grid (three
-straps under each pad, where run 7's outline gave two); run 22 took the
-logging revision's drop with ideal supplies over its M9 pins (0.73%).
-
-In run 7, each macro drew at least the specification's read power in the
-workload (not read again since):
-the ten 256x128 and 256x64 macros 3.02 to 3.07 mW, the class maps 3.22 and
-3.24 mW, the rule maps 3.02 mW plus the 0.14 mW that `power.macro_mw` adds
-to reach 3.0 mW from their clock pins alone. These SRAM figures rest on the
-fakeram typical-only views and are estimates.
+The IR drop is taken with the bumps of each rail on a 50 um pitch, each a
+16 um pad over three VDD or two VSS straps of the M9 mesh
+(`flow/scripts/bump_sources.py`). The SRAM timing and power rest on the
+typical-only fakeram views and are estimates. Each macro is counted at the
+requirements' read power or more. The kit's views give 2.86 mW a macro at
+1.0627 GHz, and `power.macro_mw` adds 0.14 mW to each rule map to reach its
+3.0 mW. The integration notes (`doc/integration.rst`) give what the block
+leaves to the chip.
 
 The outline frozen at RTL freeze is a core of 262.33 by 162.00 um (die
 266.65 by 166.32 um, 44,350 um2), derived in the specification from run 7's
@@ -103,12 +114,12 @@ SLVT share, setup and hold checks on every scan flop in shift mode, clock
 skew and insertion delay at the port registers at SS and FF, a scan shift
 simulation through all 16 chains, and the four-state run of the RTL and the
 netlist. It then builds the hand-off views with their port check, the pin
-comparison of the two revisions, the pin table and the port budget table
-(`make hand-off`). Runs 21 and 22 took about four hours to the
-end of sign-off on 15 cores (detailed routing about 65 minutes and the
-ECO's re-route about 70 minutes a revision). CI
-(`.ci/run`) passed in 22 minutes on a fresh clone of 00fa183 with an empty
-HOME, beside run 23's detailed routing.
+comparison of the two revisions, the tests of both checks on damaged copies
+of the views, the pin table and the port budget table (`make hand-off`).
+Runs 24 and 25 took a little over four hours to the end of sign-off on 15
+cores, and the hand-off about 25 minutes more. CI (`.ci/run`) passed in 20
+minutes on a fresh clone of 91978f9 with an empty HOME, beside runs 24 and
+25.
 
 ## Layout of the repository
 
@@ -118,10 +129,13 @@ HOME, beside run 23's detailed routing.
 | `tb/` | the self-checking bench, SRAM behaviour models, kit cell models for our own simulations |
 | `model/` | the Python reference model, table builders and case generators |
 | `tests/cases/` | bench cases, generated by `model/gen_cases.py` and `model/gen_log_cases.py` |
+| `tests/` | tests of the views check and the pin comparison on damaged copies of the views |
+| `tools/` | generators of the pin table and the port budget table in `doc/` |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | ORFS configuration and the floorplan, power grid, scan and placement hooks |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits, open items |
 | `designs/` | design descriptions for sign-off |
 | `doc/` | specification, interface, design review, integration notes |
-| `runs/` | table of runs and their records |
+| `runs/` | table of runs and their records, and the sign-off record (`runs/signoff.csv`) |
+| `.ci/` | the CI entry (`.ci/run`) |
