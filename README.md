@@ -117,9 +117,9 @@ netlist. It then builds the hand-off views with their port check, the pin
 comparison of the two revisions, the tests of both checks on damaged copies
 of the views, the pin table and the port budget table (`make hand-off`).
 Runs 24 and 25 took a little over four hours to the end of sign-off on 15
-cores, and the hand-off about 25 minutes more. CI (`.ci/run`) passed in 20
-minutes on a fresh clone of 91978f9 with an empty HOME, beside runs 24 and
-25.
+cores, and the hand-off about 25 minutes more. CI (`.ci/run`) passed in 26
+minutes on a fresh clone of 194985a with an empty HOME, beside the
+`signoff run --release` runs of both revisions.
 
 ## Layout of the repository
 
