@@ -476,3 +476,9 @@ Floorplan check             pass                   fail (chains 685/686)
 
 Both revisions' four-state runs of the RTL and the netlist, and their shift
 timing checks, passed. Utilization failed in both, as in runs 21 to 23.
+
+``signoff run --release`` on both configurations, on runs 24 and 25's
+build, after the hand-off::
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
