@@ -72,6 +72,123 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 880 "$leaf_moves leaf buffers moved to the centre of their registers."
+
+# Registers far from their leaf buffer
+#
+# A leaf buffer at the centre of its registers can still leave one of them far out. In run 25
+# (rule logging) a stage 7 slice's BUFx8 leaf clocked five registers within 20 um and a sixth
+# 62 um away; the routed wire to it detoured, and that pin's clock slew was 60.5 ps at TT
+# against the sign-off limit of 60 ps, with the next worst register at 49.4 ps. Every
+# register more than 40 um from its leaf buffer now goes to a new buffer of the same cell,
+# driven from the leaf buffer's input net and placed at the centre of the far registers that
+# lie within 25 um of each other; the leaf buffer then moves to the centre of the registers
+# that it keeps when it lies more than 20 um from it.
+proc izola_centre_of { insts } {
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach inst $insts {
+    lassign [izola_box_centre $inst] x y
+    set x_sum [expr {$x_sum + $x}]
+    set y_sum [expr {$y_sum + $y}]
+  }
+  return [list [expr {$x_sum / [llength $insts]}] [expr {$y_sum / [llength $insts]}]]
+}
+
+proc izola_box_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc izola_place_at { cell x y } {
+  $cell setLocation [expr {round($x - [[$cell getMaster] getWidth] / 2.0)}] \
+    [expr {round($y - [[$cell getMaster] getHeight] / 2.0)}]
+  $cell setPlacementStatus PLACED
+}
+
+set far_limit [expr {40.0 * $dbu}]
+set group_radius [expr {25.0 * $dbu}]
+set split_buffers 0
+set split_registers 0
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
+    continue
+  }
+  lappend leaf_buffers $inst
+}
+foreach inst $leaf_buffers {
+  set output [$inst findITerm Y]
+  set input [$inst findITerm A]
+  if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+    continue
+  }
+  set registers {}
+  set others 0
+  foreach iterm [[$output getNet] getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set sink [$iterm getInst]
+    if { [string match "SDFH*" [[$sink getMaster] getName]] } {
+      lappend registers $sink
+    } elseif { ![izola_drives_nothing $sink] } {
+      incr others
+    }
+  }
+  if { $registers eq {} || $others > 0 } {
+    continue
+  }
+  lassign [izola_box_centre $inst] bx by
+  set near {}
+  set far {}
+  foreach register $registers {
+    lassign [izola_box_centre $register] x y
+    if { abs($x - $bx) + abs($y - $by) > $far_limit } {
+      lappend far $register
+    } else {
+      lappend near $register
+    }
+  }
+  if { $far eq {} || $near eq {} } {
+    continue
+  }
+  while { $far ne {} } {
+    lassign [izola_box_centre [lindex $far 0]] x0 y0
+    set group {}
+    set rest {}
+    foreach register $far {
+      lassign [izola_box_centre $register] x y
+      if { abs($x - $x0) + abs($y - $y0) <= $group_radius } {
+        lappend group $register
+      } else {
+        lappend rest $register
+      }
+    }
+    set far $rest
+    set buffer [odb::dbInst_create $block [$inst getMaster] "leaf_split_$split_buffers"]
+    set net [odb::dbNet_create $block "leaf_split_net_$split_buffers"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$input getNet]
+    [$buffer findITerm Y] connect $net
+    foreach register $group {
+      set pin [$register findITerm CLK]
+      $pin disconnect
+      $pin connect $net
+    }
+    izola_place_at $buffer {*}[izola_centre_of $group]
+    incr split_buffers
+    incr split_registers [llength $group]
+  }
+  lassign [izola_centre_of $near] x y
+  if { abs($x - $bx) + abs($y - $by) > 20.0 * $dbu } {
+    izola_place_at $inst $x $y
+  }
+}
+utl::info FLW 881 "$split_registers registers more than 40 um from their leaf buffer moved to $split_buffers new leaf buffers."
 detailed_placement
 
 # Leaf nets of the register tree
@@ -274,6 +391,11 @@ foreach entry $::izola_macro_clocks {
   set nearest {}
   set best {}
   foreach leaf $leaves {
+    # A split leaf clocks the few registers that lay far out, not the registers around it,
+    # so the SRAMs keep the taps that they had before the split.
+    if { [string match "leaf_split_*" [[$leaf getInst] getName]] } {
+      continue
+    }
     lassign [pin_centre $leaf] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if { $best eq {} || $distance < $best } {
