@@ -79,6 +79,56 @@ if { $setup < $setup_margin } {
 # they became wire repeaters, and an HB1xp67 left three pins at 361 ps against 320 ps at FF.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
+
+# Hold buffers against setup
+#
+# In run 26 (base) this ECO's hold repair put two HB4xp67 delay cells on the path from rst_n
+# through its input buffer and an AND gate to the input valid register, about 335 ps at SS,
+# where the clock tree step had left 202 ps of setup slack and 46 ps of hold slack at SS on
+# that path; sign-off then read -74.4 ps of setup at SS on six endpoints. Each delay cell that
+# this ECO added, on a pin whose setup slack is now under the setup margin, steps down the
+# kit's delay cells (HB4, HB3, HB2, HB1 of its Vt) while its setup slack stays under the
+# margin and its hold slack stays at least 5 ps, half the hold margin; a step that takes the
+# hold slack under 5 ps is undone. Slacks are the worst over both corners.
+# get_property gives slacks in the SDC's unit, ps.
+proc izola_pin_slacks { pin } {
+  list [get_property $pin slack_max] [get_property $pin slack_min]
+}
+set hold_floor [expr {$hold_margin / 2.0}]
+set trimmed 0
+set steps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if { [dict exists $before $name] || ![regexp {^HB([2-4])xp67_(ASAP7_75t_.*)$} $master -> size vt] } {
+    continue
+  }
+  set pin [get_pins $name/Y]
+  lassign [izola_pin_slacks $pin] setup_slack hold_slack
+  if { $setup_slack >= $setup_margin } {
+    continue
+  }
+  set first $master
+  while { $size > 1 && $setup_slack < $setup_margin } {
+    set smaller HB[expr {$size - 1}]xp67_$vt
+    replace_cell $name $smaller
+    lassign [izola_pin_slacks $pin] new_setup new_hold
+    if { $new_hold < $hold_floor } {
+      replace_cell $name $master
+      break
+    }
+    set master $smaller
+    set size [expr {$size - 1}]
+    set setup_slack $new_setup
+    incr steps
+  }
+  if { $master ne $first } {
+    incr trimmed
+    utl::report [format "  %s: %s to %s, setup slack %.1f ps" $name $first $master $setup_slack]
+  }
+}
+utl::info FLW 894 "$trimmed hold delay cells stepped down ($steps steps) where the hold repair left setup under its margin."
+izola_slack "After the hold repair"
 detailed_placement
 check_placement -verbose
 
