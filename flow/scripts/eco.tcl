@@ -80,21 +80,25 @@ if { $setup < $setup_margin } {
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 
-# Hold buffers against setup
+# Hold delay cells of just enough delay
 #
-# In run 26 (base) this ECO's hold repair put two HB4xp67 delay cells on the path from rst_n
-# through its input buffer and an AND gate to the input valid register, about 335 ps at SS,
-# where the clock tree step had left 202 ps of setup slack and 46 ps of hold slack at SS on
-# that path; sign-off then read -74.4 ps of setup at SS on six endpoints. Each delay cell that
-# this ECO added, on a pin whose setup slack is now under the setup margin, steps down the
-# kit's delay cells (HB4, HB3, HB2, HB1 of its Vt) while its setup slack stays under the
-# margin and its hold slack stays at least 5 ps, half the hold margin; a step that takes the
-# hold slack under 5 ps is undone. Slacks are the worst over both corners.
-# get_property gives slacks in the SDC's unit, ps.
+# In run 26 (base) sign-off read -74.4 ps of setup at SS on six endpoints, all behind rst_n,
+# where the clock tree step had left 202 ps. This ECO's hold repair had put two HB4xp67 delay
+# cells on the path from rst_n through its input buffer and an AND gate to the input valid
+# register. In run 28 (the same stage inputs) that register's hold slack on the routed design
+# was -20.2 ps in the ECO's two-corner view and -33 ps at SS and FF in one-corner sessions
+# like sign-off's, and its setup slack at SS 296.5 ps. A replica of the hold repair on that
+# database put one HB4xp67 there, 155 ps at SS and 72 ps at FF, which left hold at +70.2 ps
+# against the 10 ps margin and setup at +83.1 ps in the two-corner view: the repair takes the
+# largest delay cell, and its view of setup is kinder to this path than sign-off's.
+# Each delay cell that this ECO added therefore steps down the kit's delay cells (HB4, HB3,
+# HB2, HB1 of its Vt) while the hold slack at its output stays at or above the hold margin;
+# where the setup slack there is under the setup margin, it may go down to half the hold
+# margin. A step that breaks its floor is undone. Slacks are the worst over both corners;
+# get_property gives them in the SDC's unit, ps.
 proc izola_pin_slacks { pin } {
   list [get_property $pin slack_max] [get_property $pin slack_min]
 }
-set hold_floor [expr {$hold_margin / 2.0}]
 set trimmed 0
 set steps 0
 foreach inst [$block getInsts] {
@@ -105,29 +109,29 @@ foreach inst [$block getInsts] {
   }
   set pin [get_pins $name/Y]
   lassign [izola_pin_slacks $pin] setup_slack hold_slack
-  if { $setup_slack >= $setup_margin } {
-    continue
-  }
   set first $master
-  while { $size > 1 && $setup_slack < $setup_margin } {
+  while { $size > 1 } {
+    set floor [expr {$setup_slack < $setup_margin ? $hold_margin / 2.0 : $hold_margin}]
     set smaller HB[expr {$size - 1}]xp67_$vt
     replace_cell $name $smaller
     lassign [izola_pin_slacks $pin] new_setup new_hold
-    if { $new_hold < $hold_floor } {
+    if { $new_hold < $floor } {
       replace_cell $name $master
       break
     }
     set master $smaller
     set size [expr {$size - 1}]
     set setup_slack $new_setup
+    set hold_slack $new_hold
     incr steps
   }
   if { $master ne $first } {
     incr trimmed
-    utl::report [format "  %s: %s to %s, setup slack %.1f ps" $name $first $master $setup_slack]
+    utl::report [format "  %s: %s to %s, setup %.1f ps, hold %.1f ps" $name $first $master \
+      $setup_slack $hold_slack]
   }
 }
-utl::info FLW 894 "$trimmed hold delay cells stepped down ($steps steps) where the hold repair left setup under its margin."
+utl::info FLW 894 "$trimmed hold delay cells stepped down ($steps steps) to the least delay that keeps their hold floor."
 izola_slack "After the hold repair"
 detailed_placement
 check_placement -verbose
