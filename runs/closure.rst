@@ -482,3 +482,103 @@ build, after the hand-off::
 
     SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Leaf split and the ECO's hold cells (runs 26 to 29)
+---------------------------------------------------
+
+Run 25's one clock pin over the limit (60.5 ps at TT) was on a leaf buffer
+whose sixth register stood 61 um from the other five. f20d908 adds a step to
+the clock tree script after the leaf-buffer move: every register more than
+40 um from its leaf buffer goes to a new buffer of the same cell
+(``leaf_split_N``), driven from the leaf's input net and placed at the
+centre of the far registers that lie within 25 um of each other; the leaf
+buffer then moves to the centre of the registers it keeps when it lies more
+than 20 um from it.
+
+Runs 26 (base) and 27 (logging) ran f20d908 from the clock tree step, on a
+copy of runs 24 and 25's build (synthesis, floorplan and placement reused by
+their input hashes), then ``make signoff``. At the clock tree step the new
+step moved 8 registers onto 5 new buffers (base) and 22 onto 16 (logging),
+and the flow's estimate was unchanged: +38.9 / +13.9 ps setup / hold for
+the base (as in run 24) and +37.1 / +14.5 ps for the logging revision
+(run 25: +37.0 / +14.6). Both routed with 0 overflow and 0 router
+violations.
+
+Base, run 26::
+
+    SIGNOFF FAIL izola_acl: 27 passed; failed: slack, record
+
+Clock-pin slew at TT was 43.2 ps with no pin over; hold +25.0 ps SS and
++7.4 ps FF, port skew 38.6 ps SS, power 81.0 mW, IR 0.90%, DRC 0. Setup at
+SS failed at -74.4 ps on six endpoints (TNS -0.23 ns), all through rst_n:
+rst_n, an HB4xp67 delay cell, the input buffer, an AND gate and a second
+HB4xp67 to ``u_ingress.u_stage.valid``. The record check failed on the same
+figure. The two delay cells, about 335 ps at SS, were put in by the fill
+step's ECO: on the clock tree database of run 28 (the same stage inputs),
+the path has no delay cell and 202.2 ps of setup slack at SS (single-corner
+session with the ``func`` constraints), 46.2 ps of hold at SS and 19.2 ps at
+FF; after global routing it still has none. The logging revision's
+sign-off verdict (run 27) was not read before the machine that held the
+build folder was replaced, and its databases and reports are lost.
+
+The first fix (6b4b938) let the ECO step its new delay cells down only where
+setup at their output was under the ECO's setup margin. Run 28's fill step
+(below) showed that this does not reach the fault: the ECO's two-corner
+view read +41.7 ps of setup after its hold repair, with no delay cell under
+the margin, and stepped none down. On run 28's routed database, before the
+ECO, the input valid register's hold slack was -20.2 ps in the ECO's view
+and -32.9 / -33.1 ps at SS / FF in one-corner sessions like sign-off's, with
+296.5 ps of setup at SS: routing and the global-route repair (which made the
+AND gate an SLVT cell) had taken about 75 ps off the data path since the
+clock tree step. A replica of the ECO's hold repair on that database (both
+corners, the routed parasitics, the same cells and margins, without the
+slew repair) put one HB4xp67 after the AND gate: 155 ps at SS and 72 ps at
+FF for a need of 30 ps at FF, which left hold at +70.2 ps and setup at
++83.1 ps in the two-corner view. The repair takes the largest delay cell,
+and its view of this port path is kinder than sign-off's.
+
+The second fix (a635643) steps every delay cell that the ECO adds down the
+kit's delay cells (HB4, HB3, HB2, HB1 of the same Vt) while hold at its
+output stays at or above the hold margin (10 ps), or half of it where setup
+there is under the setup margin; a step that breaks its floor is undone.
+In the same replica it stepped 57 new delay cells down (153 steps), and the
+input valid register read +204.1 ps of setup and +11.0 ps of hold. On run
+28's clock tree database, with an existing HB4xp67 on the reset path
+(hold14124) taken as new, a floor of 10 ps took it to HB1xp67 (hold at SS
+82.3 to 11.7 ps, setup 155.1 to 256.6 ps), and a floor of 50 ps undid the
+first step and left it as it was.
+
+Runs 28 (base) and 29 (logging) are one ``make signoff`` in a clean clone
+of f20d908 and an empty build folder, started at 11:54 on 15 cores.
+Synthesis to detailed routing took about 2 h 35 min; the clock tree step's
+log equals run 26's (8 registers onto 5 new leaf buffers in the base).
+Both routed with 0 violations. The fill steps, which had started with
+6b4b938's ECO, were stopped at 14:49 once the replica above was read; the
+clone was pulled to a635643 and ``make signoff`` started again at 14:50,
+which reran the fill step and everything after it for both revisions
+(earlier stages reused by their input hashes).
+
+In the fill step the base revision's ECO found 25 slew violations and a hold
+WNS of -20.2 ps (input valid register) on the routed design, repaired 23
+slew violations with 27 buffers and put in 58 hold buffers, and the new step
+took all 58 delay cells down (164 steps). Its two-corner view read +41.7 ps
+of setup and +10.2 ps of hold after the repair, and +21.9 / +3.2 ps after
+the re-route (0 router violations). The logging revision's ECO put in 33
+hold buffers and stepped 33 delay cells down (98 steps); its hold repair
+itself stopped at +4.3 ps, under the 10 ps margin.
+
+Base, run 28::
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +20.8 ps at SS, hold +24.8 ps at SS and +3.2 ps at FF, clock-pin
+slew 45.4 ps at TT, electrical and port skew pass, router 0, DRC and LVS
+pass, power 81.0 mW in the workload (macros 43.2 mW), IR 0.91%, cell area
+8,604.0 um2 over 59,769 placed cells. A one-corner session on the ECO's
+database with its own extraction (``flow/scripts/mode_timing.tcl``) had
+read +42.9 ps setup at SS and -3.4 ps hold at FF (``scan_in[14]`` to the
+first register of chain 14, in ``func``) before sign-off, which passed hold
+at +3.2 ps with its own extraction. The input valid register's setup at SS
+was +47.9 ps in that session. Own checks: SLVT 10.9%, shift timing at SS
+and FF, port registers 25.2 / 25.0 ps (SS / FF); utilization 41.5% against
+44% fails as before.

@@ -35,6 +35,9 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 23   2026-12-23  90e5afe  GDS, sign-off     +43.7     0       +8.4    0         0       9,104     `closure`_ (logging)
 24   2026-12-23  91978f9  GDS, sign-off     +33.6     0       +8.4    0         0       8,597     `closure`_ (base)
 25   2026-12-23  91978f9  GDS, sign-off     +37.8     0       +8.3    0         0       9,103     `closure`_ (logging)
+26   2026-12-23  f20d908  GDS, sign-off     -74.4     -230    +7.4    0         0       8,607     `closure`_ (base, failed)
+27   2026-12-23  f20d908  GDS               n/a       n/a     n/a     0         0       n/a       `closure`_ (logging, lost)
+28   2026-12-23  a635643  GDS, sign-off     +20.8     0       +3.2    0         0       8,604     `closure`_ (base)
 ===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
@@ -58,7 +61,17 @@ the record of 29d9045. Runs 24 and 25 are one ``make signoff`` from a
 clean checkout of 91978f9 in an empty build folder, with the same readings
 as runs 18 to 22 (their clone was brought forward to f940e7c during
 detailed routing and to fbca95b after sign-off, which changed no stage's
-inputs). Trials that started from another run's database (the
+inputs). Runs 26 and 27 are f20d908's clock tree step and every stage
+after it, then ``make signoff``, on a copy of runs 24 and 25's build
+(earlier stages reused by their input hashes), with the same readings; run
+26's TNS was printed as -0.23 ns. Run 27's sign-off verdict was not read
+before the machine holding its build folder was replaced, and its
+databases and reports are lost; its overflow and DRC are the router's.
+Runs 28 and 29 are one ``make signoff`` in a clean clone of f20d908 and
+an empty build folder, with the same readings; the fill step and all after
+it ran again on a635643 (the clone pulled, earlier stages reused by their
+input hashes).
+Trials that started from another run's database (the
 ECO trials and the margin trial on run 7, the IR estimate on run 3) have no
 row of their own and are recorded with that run. n/a marks a figure that
 the stage does not give.
