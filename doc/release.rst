@@ -61,35 +61,31 @@ used, and what they rest on, is given in Izola-ACL integration notes.
 Runs
 ----
 
-The release rests on one ``make signoff`` from a clean checkout of
-91978f9 in an empty build folder, which built both revisions side by side
+The release figures come from one ``make signoff`` in a clean clone of
+f20d908 and an empty build folder, which built both revisions side by side
 from synthesis to GDS, ran the whole sign-off and the project's own checks
-on each, and built the hand-off views of both (runs 24 and 25 in
-Izola-ACL runs). On 15 cores it took a little over four hours to the end
-of sign-off, and about 25 minutes more with the views.
+on each, and built the hand-off views of both (runs 28 and 29 in
+Izola-ACL runs). Its fill steps were stopped once and started again on
+a635643 (the ECO's delay-cell step-down), with the earlier stages reused
+by their input hashes.
 
 ================================  ===========  ===========  ================================
 Revision                          Commit       Run          Verdict
 ================================  ===========  ===========  ================================
-base (``izola_acl``)              91978f9      24           SIGNOFF PASS (29 passed)
-rule logging (``izola_acl_log``)  91978f9      25           SIGNOFF FAIL (28 passed, clocks failed)
+base (``izola_acl``)              a635643      28           SIGNOFF PASS (29 passed)
+rule logging (``izola_acl_log``)  a635643      29           SIGNOFF FAIL (28 passed, clocks failed)
 ================================  ===========  ===========  ================================
 
-The logging revision failed on one clock pin, 60.5 ps of slew at TT against
-60 ps, where run 23 had read 58.9 ps from stage inputs equal by hash.
-``signoff run --release`` was then run on both configurations on the same
-build:
+The logging revision's clock check failed only because ``signoff/pending``
+still held its two clock-slew rows from run 25, under which nothing failed
+any more (worst clock pin 47.1 ps at TT against 60 ps). The rows were taken
+out in 561b20a. ``signoff run --release`` was then run on both
+configurations on the same build:
 
-.. code-block:: text
+Its verdicts are not recorded in this commit.
 
-    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
-
-Release 1.0 is therefore not made. The base revision passes every sign-off
-bar, and misses only its utilization target. The logging revision misses
-the clock-pin slew limit at one pin, its utilization target and the
-floorplan check's chain band. The hand-off views of both revisions are
-built from runs 24 and 25.
+Release 1.0 is not made: both revisions miss their utilization target, and
+the logging revision's chains lie outside the floorplan check's band. The integration notes give the views of runs 24 and 25; the views of runs 28 and 29 were being built when this was written.
 
 Own checks
 ----------
@@ -99,8 +95,8 @@ Own checks
    :widths: 34 33 33
 
    * - Own check
-     - Base, run 24
-     - Logging, run 25
+     - Base, run 28
+     - Logging, run 29
    * - Floorplan check
      - pass
      - fail: chains of 685 and 686 flops
@@ -114,8 +110,8 @@ Own checks
      - pass
      - pass
    * - Port registers, skew SS / FF (at most 47.05 ps)
-     - 25.3 / 23.9 ps
-     - 37.7 / 20.0 ps
+     - 25.2 / 25.0 ps
+     - 36.4 / 25.6 ps
    * - Scan shift through 16 chains
      - 1,055 bits, 0 mismatches
      - 1,054 bits, 0 mismatches
@@ -123,8 +119,8 @@ Own checks
      - pass
      - pass
    * - Views check, pin comparison and their tests
-     - pass (1,065 pins alike)
-     - pass (1,065 pins alike)
+     - not recorded in this commit
+     - not recorded in this commit
 
 Open items
 ----------
@@ -138,22 +134,15 @@ Each open item is a row of ``signoff/pending`` in the release commit.
    * - Item
      - Figure
      - Cause
-   * - Clock-pin slew at TT, logging revision
-       (``izola_acl_log:clocks:slew/func/TT`` and ``slew/shift/TT``)
-     - 60.5 ps against 60 ps at one of 10,962 clock pins (run 25). Run 23
-       read 58.9 ps from the same stage inputs.
-     - One register stands 61 um from its leaf buffer (``BUFx8``, a gated
-       branch of stage 7), and the ECO's re-route does not repeat exactly.
-       The fix belongs at the clock tree step and was not run.
    * - ``utilization``
-     - 41.5% against 44% (base, run 24) and 43.9% against 48% (logging, run
-       25), each to be met within one point.
+     - 41.5% against 44% (base, run 28) and 43.9% against 48% (logging, run
+       29), each to be met within one point.
      - The outline was frozen from run 7's routed cell area (9,305 um2 at
        44%). Closure has since needed fewer hold and repair buffers, and
        cells are not padded to reach the target.
    * - ``floorplan-check``
      - Logging revision: 16 chains of 685 and 686 flops, outside the
-       check's band of 540 to 660 (run 25).
+       check's band of 540 to 660 (run 29).
      - The band is 600 flops within 10%, the plan's chain length for the
        base revision. The logging revision adds 673 scan flops behind the
        same 16 chain ports.
