@@ -582,3 +582,25 @@ at +3.2 ps with its own extraction. The input valid register's setup at SS
 was +47.9 ps in that session. Own checks: SLVT 10.9%, shift timing at SS
 and FF, port registers 25.2 / 25.0 ps (SS / FF); utilization 41.5% against
 44% fails as before.
+
+Logging revision, run 29::
+
+    SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+      fail pending/slew/func/TT: nothing fails under the pending row izola_acl_log:clocks:slew/func/TT: remove the row
+      fail pending/slew/shift/TT: nothing fails under the pending row izola_acl_log:clocks:slew/shift/TT: remove the row
+
+The clock-pin slew at TT is 47.1 ps at the worst pin (60.5 ps in run 25),
+and the check failed only on the two pending rows written for run 25; they
+were taken out in 561b20a. Setup +48.4 ps at SS, hold +31.3 ps at SS and
++3.4 ps at FF, electrical and port skew pass (37.1 ps at SS), router 0, DRC
+and LVS pass, power 81.9 mW (macros 43.2 mW), IR 0.97%, cell area
+9,107.0 um2 over 62,957 placed cells. Own checks: SLVT 12.7%, shift timing,
+port registers 36.4 / 25.6 ps (SS / FF), scan shift (1,054 bits, 0
+mismatches), four-state runs of the RTL and the netlist pass; utilization
+43.9% against 48% and the floorplan check's chain band (685/686) fail as
+before. The base revision's own checks in the same run: floorplan check,
+scan shift (1,055 bits, 0 mismatches) and the four-state runs pass.
+
+Hold at FF is now +3.2 ps (base) and +3.4 ps (logging) at sign-off,
+against +8.4 / +8.3 ps in runs 24 and 25: the delay cells sit at the ECO's
+10 ps hold margin in its own view, and the re-route takes some of it.

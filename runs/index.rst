@@ -38,6 +38,7 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 26   2026-12-23  f20d908  GDS, sign-off     -74.4     -230    +7.4    0         0       8,607     `closure`_ (base, failed)
 27   2026-12-23  f20d908  GDS               n/a       n/a     n/a     0         0       n/a       `closure`_ (logging, lost)
 28   2026-12-23  a635643  GDS, sign-off     +20.8     0       +3.2    0         0       8,604     `closure`_ (base)
+29   2026-12-23  a635643  GDS, sign-off     +48.4     0       +3.4    0         0       9,107     `closure`_ (logging)
 ===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
