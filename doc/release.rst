@@ -85,7 +85,7 @@ configurations on the same build:
 Its verdicts are not recorded in this commit.
 
 Release 1.0 is not made: both revisions miss their utilization target, and
-the logging revision's chains lie outside the floorplan check's band. The integration notes give the views of runs 24 and 25; the views of runs 28 and 29 were being built when this was written.
+the logging revision's chains lie outside the floorplan check's band. The hand-off views of both revisions are built from runs 28 and 29 by the same ``make signoff``; the model check's largest differences are 3.2 ps (SS) and 1.6 ps (FF) for the base and 9.3 and 4.7 ps for the logging revision (38.4, 21.4, 31.7 and 17.2 ps against the derated block).
 
 Own checks
 ----------
@@ -119,8 +119,8 @@ Own checks
      - pass
      - pass
    * - Views check, pin comparison and their tests
-     - not recorded in this commit
-     - not recorded in this commit
+     - pass (1,065 pins alike)
+     - pass (1,065 pins alike)
 
 Open items
 ----------

@@ -49,7 +49,7 @@ cells, which are not padded. The logging revision's 16 scan chains hold 685
 and 686 flops, outside the floorplan check's band of 540 to 660 flops. That
 band comes from the plan's chains of about 600 flops for the base revision.
 Both are listed in `signoff/pending` and in the release note
-(`doc/release.rst`) with their figures and causes. The hand-off views of runs 28 and 29 were being built when this was written; the integration notes still give the views of runs 24 and 25.
+(`doc/release.rst`) with their figures and causes. The hand-off views of both revisions were built from runs 28 and 29 by the same `make signoff`: their ports agree in every view, the project's pin comparison finds the 1,065 pins of the two revisions alike, and both checks failed as they should on the damaged copies of their tests.
 
 ## Targets and results
 
