@@ -82,9 +82,12 @@ any more (worst clock pin 47.1 ps at TT against 60 ps). The rows were taken
 out in 561b20a. ``signoff run --release`` was then run on both
 configurations on the same build:
 
-Its verdicts are not recorded in this commit.
+.. code-block:: text
 
-Release 1.0 is not made: both revisions miss their utilization target, and
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is still not made, although the sign-off command passes both revisions under the release bars: both revisions miss their utilization target, and
 the logging revision's chains lie outside the floorplan check's band. The hand-off views of both revisions are built from runs 28 and 29 by the same ``make signoff``; the model check's largest differences are 3.2 ps (SS) and 1.6 ps (FF) for the base and 9.3 and 4.7 ps for the logging revision (38.4, 21.4, 31.7 and 17.2 ps against the derated block).
 
 Own checks

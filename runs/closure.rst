@@ -604,3 +604,18 @@ scan shift (1,055 bits, 0 mismatches) and the four-state runs pass.
 Hold at FF is now +3.2 ps (base) and +3.4 ps (logging) at sign-off,
 against +8.4 / +8.3 ps in runs 24 and 25: the delay cells sit at the ECO's
 10 ps hold margin in its own view, and the re-route takes some of it.
+
+``signoff run --release`` on both configurations, on runs 28 and 29's
+build after 561b20a (each with its own ``--out``)::
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hand-off of the same ``make signoff`` built the views of both
+revisions: ports alike in every view, 1,065 pins alike between the
+revisions, both checks seen failing on their damaged copies; model check
+3.2 / 1.6 ps (base, SS / FF; 38.4 / 21.4 ps against the derated block) and
+9.3 / 4.7 ps (logging; 31.7 / 17.2 ps). ``make signoff`` itself exited with
+an error, from the own checks that fail (utilization in both revisions, the
+floorplan check's chain band in the logging revision) and from run 29's
+verdict before the pending rows were taken out.

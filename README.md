@@ -39,7 +39,13 @@ after the clock tree step gave far registers leaf buffers of their own
 after the ECO's hold delay cells were stepped down to the least delay that
 keeps hold at its margin (a635643); in run 26 two oversized delay cells on
 the reset path had cost 74.4 ps of setup. `signoff run --release` on both
-configurations, on this build after 561b20a, was started after those runs and its verdicts are not recorded in this commit.
+configurations, on this build after 561b20a, passed both:
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both revisions therefore pass the sign-off command, from one build at one
+commit of every stage's scripts.
 
 Two targets that the project's own checks measure are missed. Utilization
 is 41.5% in the base revision against 44% and 43.9% in the logging
