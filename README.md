@@ -68,7 +68,7 @@ requirements leave to sign-off are marked as sign-off limits.
 
 | Target | Requirement | Base, run 28 | Logging, run 29 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks | FAIL, 28 checks passed; clocks failed only on two stale pending rows (taken out since) |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 29 | FAIL, 28 checks passed, clocks failed only on two stale pending rows; after they were taken out, `--release` PASS, 29 |
 | Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +20.8 ps | +48.4 ps |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +24.8 ps at SS, +3.2 ps at FF | +31.3 ps at SS, +3.4 ps at FF |
 | Shift mode at 100 MHz | slack >= 0 | setup +7,991 ps at SS, hold +3.2 ps at FF | setup +8,400 ps at SS, hold +4.7 ps at FF |
