@@ -9,6 +9,13 @@ set_propagated_clock [all_clocks]
 set setup_margin $::env(IZOLA_ECO_SETUP_MARGIN)
 set hold_margin $::env(IZOLA_ECO_HOLD_MARGIN)
 
+# The hold margin is what the routed block must keep, since flat timing at the top reads hold
+# 4 to 6 ps worse than the block alone (the sign-off command's closing notes). The ECO routes
+# every net again, and in run 28 that took the worst hold from +10.2 ps after the repair to
+# +3.2 ps, so the repair aims above the margin by an allowance for the new route.
+set route_allowance 8
+set hold_target [expr {$hold_margin + $route_allowance}]
+
 # Parasitics of the routed wires, read for each corner
 proc izola_extract { name } {
   define_process_corner -ext_model_index 0 X
@@ -78,7 +85,7 @@ if { $setup < $setup_margin } {
 # The delay cells are freed only now, as in cts_post.tcl: freed before repair_design (run 22),
 # they became wire repeaters, and an HB1xp67 left three pins at 361 ps against 320 ps at FF.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin $hold_target -max_buffer_percent 5 -verbose
 
 # Hold delay cells of just enough delay
 #
@@ -92,9 +99,9 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5 -verbose
 # against the 10 ps margin and setup at +83.1 ps in the two-corner view: the repair takes the
 # largest delay cell, and its view of setup is kinder to this path than sign-off's.
 # Each delay cell that this ECO added therefore steps down the kit's delay cells (HB4, HB3,
-# HB2, HB1 of its Vt) while the hold slack at its output stays at or above the hold margin;
-# where the setup slack there is under the setup margin, it may go down to half the hold
-# margin. A step that breaks its floor is undone. Slacks are the worst over both corners;
+# HB2, HB1 of its Vt) while the hold slack at its output stays at or above the repair's
+# target; where the setup slack there is under the setup margin, it may go down to half that.
+# A step that breaks its floor is undone. Slacks are the worst over both corners, and
 # get_property gives them in the SDC's unit, ps.
 proc izola_pin_slacks { pin } {
   list [get_property $pin slack_max] [get_property $pin slack_min]
@@ -111,7 +118,7 @@ foreach inst [$block getInsts] {
   lassign [izola_pin_slacks $pin] setup_slack hold_slack
   set first $master
   while { $size > 1 } {
-    set floor [expr {$setup_slack < $setup_margin ? $hold_margin / 2.0 : $hold_margin}]
+    set floor [expr {$setup_slack < $setup_margin ? $hold_target / 2.0 : $hold_target}]
     set smaller HB[expr {$size - 1}]xp67_$vt
     replace_cell $name $smaller
     lassign [izola_pin_slacks $pin] new_setup new_hold
@@ -132,6 +139,53 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 894 "$trimmed hold delay cells stepped down ($steps steps) to the least delay that keeps their hold floor."
+
+# Endpoints that the repair leaves under its target
+#
+# repair_timing -hold gives up on a few endpoints (RSZ-0064). In run 29 it left the logging
+# revision's input valid register at +4.3 ps with over 300 ps of setup, and sign-off read
+# +3.4 ps there at FF. Each such cell pin gets a delay cell of its own in front of it, from HB1
+# up until hold reaches the target, and a size that takes setup under its margin is undone.
+# A pin with too little setup for HB1 is left and reported. insert_buffer appends a number to
+# the names it is given.
+set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set short_pins {}
+foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 200 \
+    -endpoint_path_count 1] {
+  if { [string first / [get_full_name [$end pin]]] >= 0 } {
+    lappend short_pins [$end pin]
+  }
+}
+set mended 0
+foreach pin $short_pins {
+  set name [get_full_name $pin]
+  lassign [izola_pin_slacks $pin] setup_slack hold_slack
+  if { $setup_slack < $setup_margin + 50 } {
+    utl::report [format "  %s: left at hold %.1f ps, setup %.1f ps" $name $hold_slack $setup_slack]
+    continue
+  }
+  incr mended
+  insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin -buffer_name eco_hold_${mended}_ \
+    -net_name eco_hold_net_${mended}_
+  set cell [get_full_name [get_cells eco_hold_${mended}_*]]
+  set size 0
+  lassign [izola_pin_slacks $pin] new_setup new_hold
+  while { $new_hold < $hold_target && $size < [llength $sizes] - 1 } {
+    replace_cell $cell [lindex $sizes [expr {$size + 1}]]
+    lassign [izola_pin_slacks $pin] next_setup next_hold
+    if { $next_setup < $setup_margin } {
+      replace_cell $cell [lindex $sizes $size]
+      break
+    }
+    incr size
+    set new_setup $next_setup
+    set new_hold $next_hold
+  }
+  utl::report [format "  %s: %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $name \
+    [lindex $sizes $size] $hold_slack [get_property $pin slack_min] $setup_slack \
+    [get_property $pin slack_max]]
+}
+utl::info FLW 895 "$mended hold endpoints mended with a delay cell of their own."
 izola_slack "After the hold repair"
 detailed_placement
 check_placement -verbose
