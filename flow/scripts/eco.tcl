@@ -12,8 +12,12 @@ set hold_margin $::env(IZOLA_ECO_HOLD_MARGIN)
 # The hold margin is what the routed block must keep, since flat timing at the top reads hold
 # 4 to 6 ps worse than the block alone (the sign-off command's closing notes). The ECO routes
 # every net again, and in run 28 that took the worst hold from +10.2 ps after the repair to
-# +3.2 ps, so the repair aims above the margin by an allowance for the new route.
-set route_allowance 8
+# +3.2 ps, so the repair aims above the margin by an allowance for the new route. At FF the new
+# route moved hold by 0.8 ps (standard deviation) over 10,168 endpoints and by 7.7 ps at most.
+# An 8 ps allowance put 3,601 endpoints under the target (the flow's earlier repairs leave
+# thousands between 14 and 18 ps) and stopped on the buffer limit (RSZ-0060); 4 ps takes about
+# 200.
+set route_allowance 4
 set hold_target [expr {$hold_margin + $route_allowance}]
 
 # Parasitics of the routed wires, read for each corner
