@@ -15,8 +15,8 @@ set hold_margin $::env(IZOLA_ECO_HOLD_MARGIN)
 # +3.2 ps, so the repair aims above the margin by an allowance for the new route. At FF the new
 # route moved hold by 0.8 ps (standard deviation) over 10,168 endpoints and by 7.7 ps at most.
 # An 8 ps allowance put 3,601 endpoints under the target (the flow's earlier repairs leave
-# thousands between 14 and 18 ps) and stopped on the buffer limit (RSZ-0060); 4 ps takes about
-# 200.
+# thousands between 14 and 18 ps) and stopped on the buffer limit (RSZ-0060). 4 ps put 240
+# endpoints under it in the base revision.
 set route_allowance 4
 set hold_target [expr {$hold_margin + $route_allowance}]
 
@@ -148,21 +148,22 @@ utl::info FLW 894 "$trimmed hold delay cells stepped down ($steps steps) to the 
 #
 # repair_timing -hold gives up on a few endpoints (RSZ-0064). In run 29 it left the logging
 # revision's input valid register at +4.3 ps with over 300 ps of setup, and sign-off read
-# +3.4 ps there at FF. Each such cell pin gets a delay cell of its own in front of it, from HB1
-# up until hold reaches the target, and a size that takes setup under its margin is undone.
-# A pin with too little setup for HB1 is left and reported. insert_buffer appends a number to
-# the names it is given.
+# +3.4 ps there at FF. Each cell pin still under the hold margin gets a delay cell of its own
+# in front of it, from HB1 up until hold reaches the target, and a size that takes setup under
+# its margin is undone. A pin with too little setup for HB1 is left and reported. A pin comes
+# once for each clock that captures there, and insert_buffer appends a number to the names it
+# is given.
 set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set short_pins {}
-foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 200 \
+set short_pins [dict create]
+foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
     -endpoint_path_count 1] {
-  if { [string first / [get_full_name [$end pin]]] >= 0 } {
-    lappend short_pins [$end pin]
+  set name [get_full_name [$end pin]]
+  if { [string first / $name] >= 0 } {
+    dict set short_pins $name [$end pin]
   }
 }
 set mended 0
-foreach pin $short_pins {
-  set name [get_full_name $pin]
+dict for {name pin} $short_pins {
   lassign [izola_pin_slacks $pin] setup_slack hold_slack
   if { $setup_slack < $setup_margin + 50 } {
     utl::report [format "  %s: left at hold %.1f ps, setup %.1f ps" $name $hold_slack $setup_slack]
