@@ -496,7 +496,10 @@ to the west and east edges.
 Hold is checked at SS and FF with 8 ps uncertainty. Every macro input needs
 about 55 ps (the view's 50 ps, derated by 10%), so most of the 2,312 macro
 inputs get hold buffers. The same repair covers the short scan paths of the
-shift mode. SLVT cells are limited to 32% of instances.
+shift mode. The block keeps 10 ps of hold at FF for the chip, because flat
+timing at the top reads hold a few ps worse than the block alone. The ECO
+on the routed design repairs hold to 14 ps, since its full re-route moves
+hold by up to 8 ps (run 28). SLVT cells are limited to 32% of instances.
 
 Design decisions
 ----------------
@@ -583,13 +586,13 @@ Figure                         Base              Logging
 =============================  ================  ====================
 Instances at synthesis         49,550 (run 21)   52,549 (run 22)
 Scan flops                     10,289 (run 21)   10,962 (runs 22, 23)
-Routed utilization             41.5% (run 21)    43.9% (runs 22, 23)
+Routed utilization             41.6% (run 30)    44.0% (run 31)
 =============================  ================  ====================
 
 The instances are ORFS's ``synth_stat`` count and include the 14 SRAM
 macros. Without them the sign-off command reads 49,536 and 52,535.
-Utilization follows the definition in Floorplan, with 8,781 um2 of cells
-in run 21 and 9,288 um2 in run 22.
+Utilization follows the definition in Floorplan, with 8,798 um2 of cells
+in run 30 and 9,302 um2 in run 31.
 
 Latency, macros, outline and pins are the same in both revisions. The
 placement of both in one outline, with each region's density, is recorded

@@ -619,3 +619,92 @@ revisions, both checks seen failing on their damaged copies; model check
 an error, from the own checks that fail (utilization in both revisions, the
 floorplan check's chain band in the logging revision) and from run 29's
 verdict before the pending rows were taken out.
+
+Hold room after the ECO's re-route (runs 30 and 31)
+---------------------------------------------------
+
+Runs 28 and 29 signed off with +3.2 and +3.4 ps of hold at FF. The sign-off
+command's closing notes find hold 4 to 6 ps worse in flat timing at the top
+than in the block alone, so that was too little for the integrator. Two
+causes were found in the fill step's ECO:
+
+* The ECO repairs hold to its 10 ps margin and then routes every net again.
+  In run 28 the worst hold went from +10.2 ps after the repair to +3.2 ps
+  after the new route. One-corner sessions at FF (``func``) on run 28's
+  routed database before the ECO and on its final database show how the
+  route moves hold: over the 10,168 endpoints that were at +10 ps or more
+  before it, the change has a mean of -0.04 ps and a standard deviation of
+  0.8 ps, and the largest loss is 7.7 ps (``u_src_walk.u_level1.u_macro``
+  ``wd_in[68]``, +10.95 to +3.23 ps). The same sessions counted 79
+  endpoints under +10 ps before the ECO, 284 under +14 ps and 3,687 under
+  +18 ps: the flow's earlier repairs leave thousands between +14 and +18.
+* In the logging revision ``repair_timing -hold`` gave up on the input valid
+  register (RSZ-0064) at +4.3 ps in the ECO's view, with almost 200 ps of
+  setup there, and sign-off read +3.4 ps at FF (``hdr_in_valid`` to
+  ``u_ingress.u_stage.valid``).
+
+The ECO now repairs to the margin plus a 4 ps allowance for the new route
+(14 ps), and each cell pin that the repair leaves under the 10 ps margin
+gets a delay cell of its own, from HB1xp67 up while setup keeps its margin.
+An 8 ps allowance was tried first (d479be5) on a copy of runs 28 and 29's
+build: it put 3,601 base endpoints under the target, inserted 3,303 hold
+buffers and stopped on the buffer limit::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 3303 hold buffers.
+    [ERROR RSZ-0060] Max buffer count reached.
+
+The first trial at 4 ps (6b527e3) gave every pin a second delay cell,
+because a pin under the target came once for each clock that captures
+there; it was stopped before routing and fixed in e955394, which also
+limits the own delay cells to pins under the margin.
+
+Runs 30 (base) and 31 (logging) are the fill step and everything after it
+at e955394, with ``make signoff`` in a clean clone and a copy of runs 28 and
+29's build (earlier stages reused by their input hashes). The ECO put in
+227 and 221 hold buffers and stepped them all down (660 and 656 steps); in
+the logging revision the input valid register got an HB1xp67 of its own,
++4.3 to +15.9 ps of hold and 199.5 to 167.2 ps of setup. Its view read
++13.2 / +13.5 ps of hold after the repair and +9.8 / +9.8 ps after the
+route, with 0 router violations. The fill step took 1 h 40 min and 1 h
+47 min, longer than before because a clean ``make signoff`` of d479be5 ran
+beside it until it was stopped at detailed routing (below).
+
+.. code-block:: text
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+==========================  =====================  =====================  =====================  =====================
+Figure                      Base (run 28)          Base (run 30)          Logging (run 29)       Logging (run 31)
+==========================  =====================  =====================  =====================  =====================
+Setup at SS                 +20.8 ps               +16.9 ps               +48.4 ps               +48.0 ps
+Hold at SS                  +24.8 ps               +29.5 ps               +31.3 ps               +31.0 ps
+Hold at FF                  +3.2 ps                +9.8 ps                +3.4 ps                +9.8 ps
+Port skew at SS (sign-off)  37.7 ps                40.8 ps                37.1 ps                36.6 ps
+Clock-pin slew at TT        45.4 ps                42.4 ps                47.1 ps                47.7 ps
+Cell area (sign-off)        8,604 um2              8,614 um2              9,107 um2              9,118 um2
+Placed cells                59,769                 59,938                 62,957                 63,146
+Power at TT                 81.0 mW                81.0 mW                81.9 mW                81.9 mW
+IR drop                     0.91%                  0.91%                  0.97%                  0.98%
+Utilization                 41.5%                  41.6%                  43.9%                  44.0%
+Port registers (own, SS)    25.2 ps                26.8 ps                36.4 ps                34.6 ps
+==========================  =====================  =====================  =====================  =====================
+
+The base revision's worst setup is now the ``rst_n`` path to the clock gate
+of ``u_ingress.u_stage.gen_slice[1]`` (+16.9 ps at SS), and its worst hold
+at FF is a macro input (``u_dst_walk.u_level3.u_macro``). The own checks
+read as in runs 28 and 29: floorplan check, SLVT share (10.9% and 12.7%),
+shift timing, port registers (FF 26.4 and 24.6 ps), scan shift (1,055 and
+1,054 bits, 0 mismatches) and the four-state runs pass; utilization (41.6%
+against 44%, 44.0% against 48%) and the logging revision's chain band
+(685/686) fail.
+
+A clean ``make signoff`` of d479be5 in an empty build folder was started at
+the same time, to give both verdicts from one checkout. Its clone was
+brought forward to e955394 before its fill step (which only that commit
+changed), and it was once stopped by mistake at the clock tree step and
+restarted there. It was stopped for good at detailed routing, at 19:59,
+because the two fill steps and its two detailed routes did not fit in
+memory together (15 GB and 14 GB each at their peaks on a 47 GB machine)
+and it could not have finished within the session. It has no row.

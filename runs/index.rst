@@ -39,6 +39,8 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 27   2026-12-23  f20d908  GDS               n/a       n/a     n/a     0         0       n/a       `closure`_ (logging, lost)
 28   2026-12-23  a635643  GDS, sign-off     +20.8     0       +3.2    0         0       8,604     `closure`_ (base)
 29   2026-12-23  a635643  GDS, sign-off     +48.4     0       +3.4    0         0       9,107     `closure`_ (logging)
+30   2026-12-23  e955394  GDS, sign-off     +16.9     0       +9.8    0         0       8,614     `closure`_ (base)
+31   2026-12-23  e955394  GDS, sign-off     +48.0     0       +9.8    0         0       9,118     `closure`_ (logging)
 ===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
@@ -71,7 +73,9 @@ databases and reports are lost; its overflow and DRC are the router's.
 Runs 28 and 29 are one ``make signoff`` in a clean clone of f20d908 and
 an empty build folder, with the same readings; the fill step and all after
 it ran again on a635643 (the clone pulled, earlier stages reused by their
-input hashes).
+input hashes). Runs 30 and 31 are the fill step and every stage after it at
+e955394, then ``make signoff``, in a clean clone on a copy of runs 28 and
+29's build, with the same readings.
 Trials that started from another run's database (the
 ECO trials and the margin trial on run 7, the IR estimate on run 3) have no
 row of their own and are recorded with that run. n/a marks a figure that
