@@ -61,34 +61,29 @@ used, and what they rest on, is given in Izola-ACL integration notes.
 Runs
 ----
 
-The release figures come from one ``make signoff`` in a clean clone of
-f20d908 and an empty build folder, which built both revisions side by side
-from synthesis to GDS, ran the whole sign-off and the project's own checks
-on each, and built the hand-off views of both (runs 28 and 29 in
-Izola-ACL runs). Its fill steps were stopped once and started again on
-a635643 (the ECO's delay-cell step-down), with the earlier stages reused
-by their input hashes.
+The release figures come from runs 30 and 31 in Izola-ACL runs: the fill
+step with its ECO, the final stage, the whole sign-off, the project's own
+checks and the hand-off views of ``make signoff`` in a clean clone of
+e955394. Synthesis to detailed routing was reused by their input hashes
+from runs 28 and 29, one ``make signoff`` in a clean clone of f20d908 and
+an empty build folder. No ``make signoff`` from an empty build folder has
+run at e955394 yet.
 
 ================================  ===========  ===========  ================================
 Revision                          Commit       Run          Verdict
 ================================  ===========  ===========  ================================
-base (``izola_acl``)              a635643      28           SIGNOFF PASS (29 passed)
-rule logging (``izola_acl_log``)  a635643      29           SIGNOFF FAIL (28 passed, clocks failed)
+base (``izola_acl``)              e955394      30           SIGNOFF PASS (29 passed)
+rule logging (``izola_acl_log``)  e955394      31           SIGNOFF PASS (29 passed)
 ================================  ===========  ===========  ================================
 
-The logging revision's clock check failed only because ``signoff/pending``
-still held its two clock-slew rows from run 25, under which nothing failed
-any more (worst clock pin 47.1 ps at TT against 60 ps). The rows were taken
-out in 561b20a. ``signoff run --release`` was then run on both
-configurations on the same build:
+RELEASE_RUNS
 
-.. code-block:: text
-
-    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-Release 1.0 is still not made, although the sign-off command passes both revisions under the release bars: both revisions miss their utilization target, and
-the logging revision's chains lie outside the floorplan check's band. The hand-off views of both revisions are built from runs 28 and 29 by the same ``make signoff``; the model check's largest differences are 3.2 ps (SS) and 1.6 ps (FF) for the base and 9.3 and 4.7 ps for the logging revision (38.4, 21.4, 31.7 and 17.2 ps against the derated block).
+Release 1.0 is still not made, although the sign-off command passes both
+revisions: both revisions miss their utilization target, and the logging
+revision's chains lie outside the floorplan check's band. The model
+check's largest differences are 3.2 ps (SS) and 1.6 ps (FF) for the base
+and 10.3 and 5.2 ps for the logging revision (38.2, 21.6, 31.7 and 17.2 ps
+against the derated block).
 
 Own checks
 ----------
@@ -98,14 +93,14 @@ Own checks
    :widths: 34 33 33
 
    * - Own check
-     - Base, run 28
-     - Logging, run 29
+     - Base, run 30
+     - Logging, run 31
    * - Floorplan check
      - pass
      - fail: chains of 685 and 686 flops
    * - Utilization
-     - 41.5% against 44%: fail
-     - 43.9% against 48%: fail
+     - 41.6% against 44%: fail
+     - 44.0% against 48%: fail
    * - SLVT share (at most 32%)
      - 10.9%
      - 12.7%
@@ -113,8 +108,8 @@ Own checks
      - pass
      - pass
    * - Port registers, skew SS / FF (at most 47.05 ps)
-     - 25.2 / 25.0 ps
-     - 36.4 / 25.6 ps
+     - 26.8 / 26.4 ps
+     - 34.6 / 24.6 ps
    * - Scan shift through 16 chains
      - 1,055 bits, 0 mismatches
      - 1,054 bits, 0 mismatches
@@ -138,14 +133,27 @@ Each open item is a row of ``signoff/pending`` in the release commit.
      - Figure
      - Cause
    * - ``utilization``
-     - 41.5% against 44% (base, run 28) and 43.9% against 48% (logging, run
-       29), each to be met within one point.
+     - 41.6% against 44% (base, run 30) and 44.0% against 48% (logging, run
+       31), each to be met within one point.
      - The outline was frozen from run 7's routed cell area (9,305 um2 at
        44%). Closure has since needed fewer hold and repair buffers, and
        cells are not padded to reach the target.
    * - ``floorplan-check``
      - Logging revision: 16 chains of 685 and 686 flops, outside the
-       check's band of 540 to 660 (run 29).
+       check's band of 540 to 660 (run 31).
      - The band is 600 flops within 10%, the plan's chain length for the
        base revision. The logging revision adds 673 scan flops behind the
        same 16 chain ports.
+
+What the checks leave out
+-------------------------
+
+The sign-off command's equivalence check compares the routed netlist with
+the synthesized one only with ``scan_en`` at 0, and leaves the 16
+``scan_out`` ports out (its notes in runs 30 and 31). The scan paths are
+covered by the project's scan shift simulation through every chain, which
+is a simulation of one random pattern and not a proof. In the record run
+that followed run 31 on the same database, the logging revision's
+equivalence check passed with 14 of 35,866 compare points (address inputs
+of ``u_pair_lookup.u_bucket1.u_macro``) resting on 20,000 random cycles
+rather than a proof, where run 31 had proved all of them.
