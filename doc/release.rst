@@ -76,7 +76,14 @@ base (``izola_acl``)              e955394      30           SIGNOFF PASS (29 pas
 rule logging (``izola_acl_log``)  e955394      31           SIGNOFF PASS (29 passed)
 ================================  ===========  ===========  ================================
 
-RELEASE_RUNS
+The sign-off record (``runs/signoff.csv``) was renewed from the same
+databases with ``signoff run --record`` (28 passed in each), and then
+``signoff run --release`` passed both configurations:
+
+.. code-block:: text
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Release 1.0 is still not made, although the sign-off command passes both
 revisions: both revisions miss their utilization target, and the logging
@@ -152,8 +159,9 @@ The sign-off command's equivalence check compares the routed netlist with
 the synthesized one only with ``scan_en`` at 0, and leaves the 16
 ``scan_out`` ports out (its notes in runs 30 and 31). The scan paths are
 covered by the project's scan shift simulation through every chain, which
-is a simulation of one random pattern and not a proof. In the record run
-that followed run 31 on the same database, the logging revision's
-equivalence check passed with 14 of 35,866 compare points (address inputs
-of ``u_pair_lookup.u_bucket1.u_macro``) resting on 20,000 random cycles
-rather than a proof, where run 31 had proved all of them.
+is a simulation of one random pattern and not a proof. In the record and
+release runs that followed on the same databases, the equivalence check
+passed with 15 of 33,766 compare points (base) and 14 of 35,866 (logging)
+resting on 20,000 random cycles rather than a proof, all of them address
+inputs of ``u_pair_lookup.u_bucket1.u_macro``, where runs 30 and 31 had
+proved every point.

@@ -708,3 +708,11 @@ restarted there. It was stopped for good at detailed routing, at 19:59,
 because the two fill steps and its two detailed routes did not fit in
 memory together (15 GB and 14 GB each at their peaks on a 47 GB machine)
 and it could not have finished within the session. It has no row.
+
+``signoff run --record`` on runs 30 and 31's databases (28 passed each)
+renewed ``runs/signoff.csv``, and ``signoff run --release`` then passed
+both configurations with 29 checks each. In those two later runs the
+equivalence check passed with 15 (base) and 14 (logging) compare points at
+``u_pair_lookup.u_bucket1.u_macro`` resting on 20,000 random cycles, where
+runs 30 and 31 had proved every point. The later runs ran side by side on
+7 cores each.

@@ -16,71 +16,80 @@ revision (`IZOLA_RULE_LOG`).
 <img src="doc/images/izola_acl_log_routed.png" width="49%" alt="Routed rule-logging revision in the same outline">
 </p>
 
-The base revision (left, run 28) and the rule-logging revision (right, run
-29) in the frozen outline, drawn from the final databases by
+The base revision (left, run 30) and the rule-logging revision (right, run
+31) in the frozen outline, drawn from the final databases by
 `flow/scripts/layout_picture.py` (`make picture`). The ten tall macros form
 the wall along the north edge, and the logic lives in the band along the
 south edge and in the channels between the macros.
 
 ## Status
 
-Release 1.0 is not made. One `make signoff` in a clean clone of f20d908
-(runs 28 and 29; the fill step and everything after it ran on a635643)
-built both revisions:
+Release 1.0 is not made, and the design is not signed off at every target
+of the requirements. Both revisions pass the sign-off command, and two
+targets that the project's own checks measure are still missed.
 
-    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The logging revision's clock check failed only on two rows of
-`signoff/pending` that no longer had anything under them: its worst clock
-pin now reads 47.1 ps of slew at TT against 60 ps (60.5 ps in run 25),
-after the clock tree step gave far registers leaf buffers of their own
-(f20d908). Those rows were taken out in 561b20a. The base revision passed
-after the ECO's hold delay cells were stepped down to the least delay that
-keeps hold at its margin (a635643); in run 26 two oversized delay cells on
-the reset path had cost 74.4 ps of setup. `signoff run --release` on both
-configurations, on this build after 561b20a, passed both:
+Runs 30 (base) and 31 (rule logging) are the latest build of both
+revisions: the fill step with its ECO, the final stage, the whole sign-off,
+the own checks and the hand-off of `make signoff` at e955394, in a clean
+clone on the earlier stages of runs 28 and 29 (one `make signoff` in a
+clean clone of f20d908, reused by their input hashes):
 
     SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Both revisions therefore pass the sign-off command, from one build at one
-commit of every stage's scripts.
+After the sign-off record was renewed from the same databases
+(`signoff run --record`), `signoff run --release` passed both
+configurations with 29 checks each.
 
-Two targets that the project's own checks measure are missed. Utilization
-is 41.5% in the base revision against 44% and 43.9% in the logging
-revision against 48%, each to be met within one point. The outline was
-frozen from run 7's routed cell area, and closure has since needed fewer
-cells, which are not padded. The logging revision's 16 scan chains hold 685
-and 686 flops, outside the floorplan check's band of 540 to 660 flops. That
-band comes from the plan's chains of about 600 flops for the base revision.
-Both are listed in `signoff/pending` and in the release note
-(`doc/release.rst`) with their figures and causes. The hand-off views of both revisions were built from runs 28 and 29 by the same `make signoff`: their ports agree in every view, the project's pin comparison finds the 1,065 pins of the two revisions alike, and both checks failed as they should on the damaged copies of their tests.
+Runs 28 and 29 had signed off with +3.2 and +3.4 ps of hold at FF. The
+ECO on the routed design now repairs hold to 14 ps, 4 ps above its 10 ps
+margin, because its full re-route moves hold by up to 8 ps, and it gives an
+endpoint that the repair leaves behind a delay cell of its own. Hold at FF
+is now +9.8 ps in both revisions, which leaves the chip room for the few ps
+that flat timing reads worse than the block alone (see `runs/closure.rst`).
+
+Utilization is 41.6% in the base revision against 44% and 44.0% in the
+logging revision against 48%, each to be met within one point. The outline
+was frozen from run 7's routed cell area, and closure has since needed
+fewer cells, which are not padded. The logging revision's 16 scan chains
+hold 685 and 686 flops, outside the floorplan check's band of 540 to 660
+flops. That band comes from the plan's chains of about 600 flops for the
+base revision, and the logging revision keeps the same 16 scan ports. Both
+are listed in `signoff/pending` and in the release note
+(`doc/release.rst`) with their figures and causes.
+
+The hand-off views of both revisions were built from runs 30 and 31 by the
+same `make signoff`. Their ports agree in every view, the project's pin
+comparison finds the 1,065 pins of the two revisions alike, and both checks
+failed as they should on the damaged copies of their tests. No single
+`make signoff` from an empty build folder has yet run at e955394. One was
+started and stopped at detailed routing for lack of memory and time (see
+`runs/closure.rst`).
 
 ## Targets and results
 
-All figures come from runs 28 and 29 (see `runs/index.rst`), one
-`make signoff` in a clean clone of f20d908, whose fill step and later
-stages ran on a635643. Sign-off figures are those of
+All figures come from runs 30 and 31 (see `runs/index.rst`), `make signoff`
+at e955394 from the fill step on, on the earlier stages of runs 28 and 29
+(a clean clone of f20d908). Sign-off figures are those of
 `signoff run signoff/NAME.toml`, and the rest come from the project's own
 checks. Targets are those of the requirements, and limits that the
 requirements leave to sign-off are marked as sign-off limits.
 
-| Target | Requirement | Base, run 28 | Logging, run 29 |
+| Target | Requirement | Base, run 30 | Logging, run 31 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 29 | FAIL, 28 checks passed, clocks failed only on two stale pending rows; after they were taken out, `--release` PASS, 29 |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +20.8 ps | +48.4 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +24.8 ps at SS, +3.2 ps at FF | +31.3 ps at SS, +3.4 ps at FF |
-| Shift mode at 100 MHz | slack >= 0 | setup +7,991 ps at SS, hold +3.2 ps at FF | setup +8,400 ps at SS, hold +4.7 ps at FF |
-| Clock-pin slew at TT | at most 60 ps (sign-off limit) | 45.4 ps | 47.1 ps |
-| Slew and capacitance | Liberty's limits (sign-off) | 0 pins over (worst slew 290 ps at SS) | 0 pins over (worst slew 261 ps at SS) |
-| Port-register skew | 5% of the period, 47.05 ps (sign-off limit) | 37.7 ps at SS; own check 25.2 ps SS, 25.0 ps FF | 37.1 ps at SS; own check 36.4 ps SS, 25.6 ps FF |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 29 |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +16.9 ps | +48.0 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +29.5 ps at SS, +9.8 ps at FF | +31.0 ps at SS, +9.8 ps at FF |
+| Shift mode at 100 MHz | slack >= 0 | setup +7,997 ps at SS, hold +9.8 ps at FF | setup +8,390 ps at SS, hold +9.8 ps at FF |
+| Clock-pin slew at TT | at most 60 ps (sign-off limit) | 42.4 ps | 47.7 ps |
+| Slew and capacitance | Liberty's limits (sign-off) | 0 pins over (worst slew 269 ps at SS) | 0 pins over (worst slew 272 ps at SS) |
+| Port-register skew | 5% of the period, 47.05 ps (sign-off limit) | 40.8 ps at SS; own check 26.8 ps SS, 26.4 ps FF | 36.6 ps at SS; own check 34.6 ps SS, 24.6 ps FF |
 | Throughput | 1.06 G lookups/s | 1,000 lookups per 1,000 cycles, 1,062.7 M/s | 1,062.7 M/s |
 | Latency | at most 14 cycles, equal for every slot | 12 cycles for every slot | 12 cycles |
 | Cells at synthesis | about 50,000 (logging about 54,000), estimates | 49,536 (14 macros aside) | 52,535 |
-| Utilization (cells over the core less the macros) | 44% (logging about 48%), within one point | 41.5%: missed | 43.9%: missed |
+| Utilization (cells over the core less the macros) | 44% (logging about 48%), within one point | 41.6%: missed | 44.0%: missed |
 | SLVT share | at most 32% of instances | 10.9% | 12.7% |
-| Static IR drop | 2% per rail | 0.91% | 0.97% |
+| Static IR drop | 2% per rail | 0.91% | 0.98% |
 | Power in the workload at TT | no limit (plan: about 100 mW, estimate) | 81.0 mW, macros 43.2 mW | 81.9 mW, macros 43.2 mW |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0, pass, pass |
 | Mutants caught | at least 85%, 70% in control (sign-off limits) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
@@ -126,11 +135,12 @@ comparison of the two revisions, the tests of both checks on damaged copies
 of the views, the pin table and the port budget table (`make hand-off`).
 In runs 28 and 29, on 15 cores, synthesis to detailed routing took about
 2 h 35 min, the fill step with its ECO about 80 minutes (both revisions
-side by side), and each sign-off run about 30 minutes. CI (`.ci/run`) ran
-to its end with every step passing in 30 minutes on a fresh clone of
-a635643 with an empty HOME, at low priority beside the fill steps of runs
-28 and 29; the later commits change only documents, run records and
-`signoff/pending`.
+side by side), and each sign-off run about 30 minutes. In runs 30 and 31
+the fill step took 1 h 40 min to 1 h 47 min beside other runs. CI
+(`.ci/run`) ran to its end with every step passing in 37 minutes on a fresh
+clone of e955394 with an empty HOME, at low priority beside the fill steps
+and sign-off of runs 30 and 31; the later commits change only documents,
+pictures and run records.
 
 ## Layout of the repository
 
