@@ -139,8 +139,9 @@ side by side), and each sign-off run about 30 minutes. In runs 30 and 31
 the fill step took 1 h 40 min to 1 h 47 min beside other runs. CI
 (`.ci/run`) ran to its end with every step passing in 37 minutes on a fresh
 clone of e955394 with an empty HOME, at low priority beside the fill steps
-and sign-off of runs 30 and 31; the later commits change only documents,
-pictures and run records.
+and sign-off of runs 30 and 31, and in 32 minutes on a fresh clone of
+5648ac1 (the same scripts, with the documents and run records of runs 30
+and 31) beside two detailed routes.
 
 ## Layout of the repository
 
