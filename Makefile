@@ -229,12 +229,14 @@ include flow/views.mk
 hand-off:
 	$(MAKE) --no-print-directory -j4 views views-check views-tests pin-table port-budget-table VIEW_REVISIONS="$(REVISIONS)"
 
-# CI: the model's tests, the bench with coverage and mutants, the flow through placement with the
-# early sign-off of its constraints and taps, and the floorplan check of the placed design
+# CI: the model's tests, the bench with coverage and mutants, the four-state run, the tests of the
+# SLVT and four-state checks, the flow through placement with the early sign-off of its
+# constraints and taps, and the floorplan check of the placed design
 ci: model
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(SIGNOFF) run signoff/izola_acl_log.toml --only lock,design,bench --out build/signoff/ci_function_log
 	$(PYTHON) checks/xprop.py rtl
+	tests/test_checks.sh
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory floorplan-check-ci
 

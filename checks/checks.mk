@@ -11,7 +11,7 @@ FINAL_DB = $(ORFS_RESULTS)/6_final.odb
 FINAL_SPEF = $(ORFS_RESULTS)/6_final.spef
 FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
 
-OWN_CHECKS = floorplan-check utilization slvt-share shift-checked port-registers scan-shift xprop
+OWN_CHECKS = floorplan-check utilization slvt-share shift-checked shift-checked-test port-registers scan-shift xprop
 .PHONY: own-checks floorplan-check-ci $(OWN_CHECKS)
 
 own-checks:
@@ -37,6 +37,10 @@ slvt-share:
 shift-checked:
 	IZOLA_DB=$(FINAL_DB) IZOLA_CORNER=SS $(OPENROAD_TCL) checks/shift_checked.tcl
 	IZOLA_DB=$(FINAL_DB) IZOLA_CORNER=FF $(OPENROAD_TCL) checks/shift_checked.tcl
+
+# The same check must fail when the shift SDC also holds scan_en at 1
+shift-checked-test:
+	tests/test_shift_checked.sh $(FINAL_DB)
 
 # FF is measured even when SS misses, and the target fails if either corner does.
 port-registers:
