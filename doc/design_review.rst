@@ -174,15 +174,18 @@ are described in Izola-ACL specification, Design decisions.
      - Covered by
    * - 1
      - The shift sign-off mode held ``scan_en`` at 1. The ICGs then pass no
-       edge in OpenSTA, so the 6,656 gated vector flops got no
-       ``scan_clk`` and their shift hold was never checked.
+       edge in OpenSTA, so the gated flops (9,573 of the 10,289 scan flops,
+       the 6,656 vector flops among them) got no ``scan_clk`` and their
+       shift hold was never checked.
      - serious
      - The shift mode sets only ``test_mode`` and leaves ``scan_en`` free.
      - ``checks/shift_checked.tcl``: every one of the 10,289 scan flops
        kept setup and hold checks on ``scan_clk`` in shift at SS and FF in
-       run 7, and every scan flop did again in runs 21 and 23. The
-       comparison with a copy of the SDC that also holds ``scan_en`` at 1
-       is not in a run record.
+       run 7, and every scan flop did again in runs 21 and 23. With a
+       copy of the SDC that also holds ``scan_en`` at 1, the same check
+       fails on run 32's placed database with 19,257 of the 20,578 data
+       and scan pins unchecked (``tests/test_shift_checked.sh``, part of
+       ``make own-checks``).
    * - 2
      - Seeds written one edge after acceptance, with the control registers,
        would change the buckets read by the five lookups accepted just

@@ -544,9 +544,11 @@ rehash below that (Izola-ACL interface, Bucket tables).
 
 **Shift sign-off.** The shift mode sets only ``test_mode`` to 1 and leaves
 ``scan_en`` free. An ICG whose test enable is held at 1 passes no clock
-edge in OpenSTA, so with ``scan_en`` held at 1 the 6,656 gated vector
-flops would get no ``scan_clk`` and their shift hold would never be
-checked.
+edge in OpenSTA, so with ``scan_en`` held at 1 every flop behind a clock
+gate would get no ``scan_clk`` and its shift hold would never be checked.
+That is 9,573 of the base revision's 10,289 scan flops, the 6,656 vector
+flops among them. On run 32's placed database the shift check then finds
+19,257 of the 20,578 data and scan pins without a check.
 
 **Power grid.** The grid is sized for the densest logic, the logging
 revision's east end (see Power grid), and not from an average over the trie
