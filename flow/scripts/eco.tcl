@@ -78,11 +78,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 global_route -start_incremental
-# Slew and capacitance are repaired in every ECO, with the flow's margins, and not only when
-# the routed design breaks a limit: the ECO routes every net again, and in run 18 that turned 0
-# slew violations into 22 (322.5 ps against 320 ps at FF, on two BUFx10 nets of 99 and 43
-# loads) that no repair saw. The margins leave room for the new route's detours.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# Slew and capacitance are repaired in every ECO, and not only when the routed design breaks a
+# limit: the ECO routes every net again, and in run 18 that turned 0 slew violations into 22
+# (322.5 ps against 320 ps at FF, on two BUFx10 nets of 99 and 43 loads) that no repair saw.
+# The slew margin is wider than the flow's 20%. In run 33 the new route raised the worst load
+# slew at FF of the nets over 100 ps by up to 32%, and one BUFx10 net of 91 loads went from
+# 250.0 to 323.5 ps with almost the same wire capacitance. At 30% a net must start under
+# 224 ps, which leaves room for a 43% rise.
+set eco_slew_margin 30
+repair_design -slew_margin $eco_slew_margin -cap_margin $::env(CAP_MARGIN) -verbose
 if { $setup < $setup_margin } {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_buffer_percent 5 -verbose
 }
@@ -147,7 +151,7 @@ utl::info FLW 894 "$trimmed hold delay cells stepped down ($steps steps) to the 
 # Endpoints that the repair leaves under its target
 #
 # repair_timing -hold gives up on a few endpoints (RSZ-0064). In run 29 it left the logging
-# revision's input valid register at +4.3 ps with over 300 ps of setup, and sign-off read
+# revision's input valid register at +4.3 ps with almost 200 ps of setup, and sign-off read
 # +3.4 ps there at FF. Each cell pin still under the hold margin gets a delay cell of its own
 # in front of it, from HB1 up until hold reaches the target, and a size that takes setup under
 # its margin is undone. A pin with too little setup for HB1 is left and reported. A pin comes
