@@ -21,11 +21,17 @@ set route_allowance 4
 set hold_target [expr {$hold_margin + $route_allowance}]
 
 # Parasitics of the routed wires, read for each corner
+#
+# The placement estimate goes in first and the extracted parasitics over it. The repairs then
+# estimate each net they change afresh. Without it a changed net kept its old extracted
+# parasitics: in run 35 a slew buffer shortened a path to a macro input, the hold repair still
+# saw +22.4 ps there, and the routed design read -6.9 ps at FF.
 proc izola_extract { name } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
   write_spef $spef
+  estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
