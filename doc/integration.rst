@@ -12,10 +12,10 @@ has no pins. The behaviour at the ports is defined in Izola-ACL interface and
 the internals in Izola-ACL specification.
 
 Every measured figure names its run, as numbered in Izola-ACL runs. The
-release figures come from runs 30 (base) and 31 (rule logging): the fill
-step with its ECO, the final stage, the whole sign-off and the hand-off of
-``make signoff`` at e955394, on the earlier stages of runs 28 and 29 (one
-``make signoff`` in a clean clone of f20d908 in the frozen outline).
+release figures come from runs 36 (base) and 37 (rule logging), one
+``make signoff`` in a clean clone of a22731f in the frozen outline. Its
+stages up to detailed routing were reused by their input hashes from runs
+32 and 33, a ``make signoff`` from an empty build folder.
 
 Revisions
 ---------
@@ -31,8 +31,8 @@ boundary.
 =============  =================  ==================  =================  ==========  ======
 Revision       Build name         Define              Cells (synthesis)  Scan flops  Run
 =============  =================  ==================  =================  ==========  ======
-base           ``izola_acl``      none                49,536             10,289      run 30
-rule logging   ``izola_acl_log``  ``IZOLA_RULE_LOG``  52,535             10,962      run 31
+base           ``izola_acl``      none                49,536             10,289      run 36
+rule logging   ``izola_acl_log``  ``IZOLA_RULE_LOG``  52,535             10,962      run 37
 =============  =================  ==================  =================  ==========  ======
 
 The cell counts are the synthesized netlist's instances without the 14
@@ -106,7 +106,7 @@ The generated SDC files of the views restate these budgets against the clock
 at the pin, so each number includes the insertion delay of its corner. STA
 takes the late arrival for maximum delays and the early one for minimum
 delays, and so do these files. All figures below are in ps and come from
-the views of runs 30 and 31. The table is generated from those SDC files by
+the views of runs 36 and 37. The table is generated from those SDC files by
 ``tools/port_budget_table.py`` (``make hand-off``).
 
 .. include:: port_budgets.rst
@@ -177,10 +177,10 @@ are not in the chains.
 =============  =========  =====  ==================================  ======
 Revision       Chains     Flops  ``scan_out`` after a full load      Run
 =============  =========  =====  ==================================  ======
-base           0 to 14    643    complement of what ``scan_in`` fed  run 30
-base           15         644    what ``scan_in`` fed                run 30
-rule logging   7, 15      686    what ``scan_in`` fed                run 31
-rule logging   others     685    complement of what ``scan_in`` fed  run 31
+base           0 to 14    643    complement of what ``scan_in`` fed  run 36
+base           15         644    what ``scan_in`` fed                run 36
+rule logging   7, 15      686    what ``scan_in`` fed                run 37
+rule logging   others     685    complement of what ``scan_in`` fed  run 37
 =============  =========  =====  ==================================  ======
 
 ``SDFH`` has only a QN output, so every flop inverts the bit it passes on.
@@ -189,7 +189,7 @@ complement of its input, and neighbouring flops hold opposite polarities.
 The pattern generator must take each flop's polarity from the delivered
 netlist. A full load takes as many ``scan_clk`` cycles as the longest chain
 has flops (644 in the base revision, 686 in the logging revision). The
-netlists of runs 30 and 31 shift a random pattern through all 16 chains
+netlists of runs 36 and 37 shift a random pattern through all 16 chains
 in simulation with no mismatch.
 
 Power
@@ -213,18 +213,18 @@ database with ``flow/scripts/bump_sources.py`` (``--pitch``,
 ====================================  ========  ================  ======
 Figure                                Limit     Measured          Run
 ====================================  ========  ================  ======
-Power in the workload, TT, base                 81.0 mW           run 30
-of which the 14 SRAM macros                     43.2 mW           run 30
-Static IR drop, worse rail, base      2%        0.91%             run 30
-Power in the workload, rule logging             81.9 mW           run 31
-of which the 14 SRAM macros                     43.2 mW           run 31
-Static IR drop, rule logging          2%        0.98%             run 31
+Power in the workload, TT, base                 81.1 mW           run 36
+of which the 14 SRAM macros                     43.2 mW           run 36
+Static IR drop, worse rail, base      2%        1.13%             run 36
+Power in the workload, rule logging             82.0 mW           run 37
+of which the 14 SRAM macros                     43.2 mW           run 37
+Static IR drop, rule logging          2%        0.98%             run 37
 ====================================  ========  ================  ======
 
 The drop counts from the pads to the cells. The requirements give 2% of the
-supply on each rail to the whole path, and the block uses at most 0.98% of
+supply on each rail to the whole path, and the block uses at most 1.13% of
 it, so the chip must keep its own drop, from the supply through the package
-and the bumps to the pads, within the remaining 1.0%. The macro power is
+and the bumps to the pads, within the remaining 0.87%. The macro power is
 what the typical-only fakeram views state, raised to the 3.0 mW of the
 requirements for each rule map, so the power and the IR drop are estimates.
 The activity comes from a simulation without cell delays and leaves out
@@ -237,7 +237,7 @@ Hand-off views
 database into ``build/views/<revision>/``, and ``make hand-off`` adds the
 port check, the pin comparison between the revisions, the tests of both
 checks on damaged copies of the views, and the pin table. The views of both
-revisions were built from the databases of runs 30 and 31 by that run's
+revisions were built from the databases of runs 36 and 37 by that run's
 ``make hand-off``. Their ports agree in every view, and their 1,065 pins
 are alike.
 
@@ -315,44 +315,46 @@ difference of each, in ps, with its arc.
      - SS
      - 3.2
      - ``clk_core`` to ``hdr_out_data[0]``, rise
-     - 38.2
-     - hold of ``rst_n``, fall
+     - 35.7
+     - hold of ``hdr_in_valid``, fall
    * - base
      - FF
      - 1.6
      - ``clk_core`` to ``hdr_out_data[0]``, rise
-     - 21.6
-     - hold of ``rst_n``, fall
+     - 20.1
+     - hold of ``hdr_in_valid``, fall
    * - rule logging
      - SS
-     - 10.3
+     - 9.3
      - ``clk_core`` to ``hdr_out_data[255]``, rise
      - 31.7
      - hold of ``hdr_in_data[255]``, fall
    * - rule logging
      - FF
-     - 5.2
+     - 4.7
      - ``clk_core`` to ``hdr_out_data[255]``, rise
      - 17.2
      - hold of ``hdr_in_data[255]``, fall
 
-The figures are from the views of runs 30 and 31.
+The figures are from the views of runs 36 and 37.
 
 Against the block, setup and hold agree exactly and the clock-to-output
 arcs of the model are later. Against the derated block the model asks for
 less setup and hold and gives its outputs earlier. The chip must cover that
 difference with its own derates or with margin at the boundary.
 
-Inside the block, hold at FF is +9.8 ps in both revisions (runs 30 and 31).
-That room is kept on purpose, because flat timing of the chip with the
-block's netlist and SPEF can read hold inside the block a few ps worse than
-the block alone.
+Inside the block, hold at FF is +9.8 ps in the base revision (run 36) and
++7.8 ps in the logging revision (run 37). That room is kept on purpose,
+because flat timing of the chip with the block's netlist and SPEF can read
+hold inside the block a few ps worse than the block alone. The ECO aims at
+14 ps and its full re-route takes some of it back, so the logging revision
+ended under the 10 ps that the block means to keep.
 
 Pins
 ----
 
 The table below is generated from the LEF abstract of the base revision's
-views of run 30 by ``tools/pin_table.py``. The logging revision's pins are
+views of run 36 by ``tools/pin_table.py``. The logging revision's pins are
 the same by ``checks/pin_compare.py``.
 
 .. include:: pins.rst
@@ -364,8 +366,8 @@ Known limits
 The full list of open items, with their causes, is in Izola-ACL 1.0 release
 notes, Open items.
 
-* The design is not signed off at every target. Utilization is 41.6%
-  (base) and 44.0% (logging) against 44% and 48%, and the logging
+* The design is not signed off at every target. Utilization is 41.7%
+  (base) and 44.1% (logging) against 44% and 48%, and the logging
   revision's chains of 685 and 686 flops miss the floorplan check's band of
   540 to 660. Neither changes the views or the boundary.
 * The SRAM views are typical only, and the macros have no layout. Timing

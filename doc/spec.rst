@@ -499,7 +499,11 @@ inputs get hold buffers. The same repair covers the short scan paths of the
 shift mode. The block keeps 10 ps of hold at FF for the chip, because flat
 timing at the top reads hold a few ps worse than the block alone. The ECO
 on the routed design repairs hold to 14 ps, since its full re-route moves
-hold by up to 8 ps (run 28). SLVT cells are limited to 32% of instances.
+hold by up to 8 ps (run 28). Its slew repair keeps 30% below Liberty's
+limit, since the same re-route raised the slew of a 91-load net by 29%
+(run 33), and it estimates each net that it changes rather than keep the
+net's old extracted parasitics (run 35). SLVT cells are limited to 32% of
+instances.
 
 Design decisions
 ----------------
@@ -588,13 +592,13 @@ Figure                         Base              Logging
 =============================  ================  ====================
 Instances at synthesis         49,550 (run 21)   52,549 (run 22)
 Scan flops                     10,289 (run 21)   10,962 (runs 22, 23)
-Routed utilization             41.6% (run 30)    44.0% (run 31)
+Routed utilization             41.7% (run 36)    44.1% (run 37)
 =============================  ================  ====================
 
 The instances are ORFS's ``synth_stat`` count and include the 14 SRAM
 macros. Without them the sign-off command reads 49,536 and 52,535.
-Utilization follows the definition in Floorplan, with 8,798 um2 of cells
-in run 30 and 9,302 um2 in run 31.
+Utilization follows the definition in Floorplan, with 8,831 um2 of cells
+in run 36 and 9,332 um2 in run 37.
 
 Latency, macros, outline and pins are the same in both revisions. The
 placement of both in one outline, with each region's density, is recorded

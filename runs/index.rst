@@ -41,6 +41,12 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 29   2026-12-23  a635643  GDS, sign-off     +48.4     0       +3.4    0         0       9,107     `closure`_ (logging)
 30   2026-12-23  e955394  GDS, sign-off     +16.9     0       +9.8    0         0       8,614     `closure`_ (base)
 31   2026-12-23  e955394  GDS, sign-off     +48.0     0       +9.8    0         0       9,118     `closure`_ (logging)
+32   2026-12-24  d7fad3b  GDS, sign-off     +4.8      0       +12.3   0         0       8,617     `closure`_ (base)
+33   2026-12-24  d7fad3b  GDS, sign-off     +42.7     0       +10.3   0         0       9,119     `closure`_ (logging, failed)
+34   2026-12-24  019bb97  fill step         +6.8      0       -3.5    0         0       n/a       `closure`_ (base, stopped)
+35   2026-12-24  019bb97  fill step         +49.3     0       -6.9    0         0       n/a       `closure`_ (logging, stopped)
+36   2026-12-24  a22731f  GDS, sign-off     +46.2     0       +9.8    0         0       8,647     `closure`_ (base)
+37   2026-12-24  a22731f  GDS, sign-off     +51.8     0       +7.8    0         0       9,148     `closure`_ (logging)
 ===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
@@ -75,7 +81,15 @@ an empty build folder, with the same readings; the fill step and all after
 it ran again on a635643 (the clone pulled, earlier stages reused by their
 input hashes). Runs 30 and 31 are the fill step and every stage after it at
 e955394, then ``make signoff``, in a clean clone on a copy of runs 28 and
-29's build, with the same readings.
+29's build, with the same readings. Runs 32 and 33 are one ``make signoff``
+from an empty build folder on a new machine, in a clean clone of bc4c265
+brought forward to d7fad3b during placement (no stage's inputs changed),
+with the same readings. Runs 34 and 35 are the fill step of 019bb97 on a
+copy of their build, stopped before sign-off; their slack, hold and DRC
+are the ECO's own view and the router's count after its re-route. Runs 36
+and 37 are the fill step of a22731f and every stage after it, then ``make
+signoff``, in the same clone brought forward, on that copy, with the same
+readings as runs 32 and 33.
 Trials that started from another run's database (the
 ECO trials and the margin trial on run 7, the IR estimate on run 3) have no
 row of their own and are recorded with that run. n/a marks a figure that
