@@ -61,36 +61,42 @@ used, and what they rest on, is given in Izola-ACL integration notes.
 Runs
 ----
 
-The release figures come from runs 30 and 31 in Izola-ACL runs: the fill
-step with its ECO, the final stage, the whole sign-off, the project's own
-checks and the hand-off views of ``make signoff`` in a clean clone of
-e955394. Synthesis to detailed routing was reused by their input hashes
-from runs 28 and 29, one ``make signoff`` in a clean clone of f20d908 and
-an empty build folder. No ``make signoff`` from an empty build folder has
-run at e955394 yet.
+Release 1.0 is the build of a22731f, runs 36 (base) and 37 (rule logging)
+in Izola-ACL runs: one ``make signoff`` in a clean clone of that commit,
+which ran the fill step with its ECO, the final stage, the whole sign-off,
+the project's own checks and the hand-off views of both revisions. Its
+stages up to detailed routing were reused by their input hashes from runs
+32 and 33, one ``make signoff`` from an empty build folder at d7fad3b,
+whose scripts for those stages are the same.
 
-================================  ===========  ===========  ================================
-Revision                          Commit       Run          Verdict
-================================  ===========  ===========  ================================
-base (``izola_acl``)              e955394      30           SIGNOFF PASS (29 passed)
-rule logging (``izola_acl_log``)  e955394      31           SIGNOFF PASS (29 passed)
-================================  ===========  ===========  ================================
+================================  ===========  ===========  ==============================================
+Revision                          Commit       Run          Verdict of ``make signoff``
+================================  ===========  ===========  ==============================================
+base (``izola_acl``)              a22731f      36           SIGNOFF FAIL, 28 passed, failed: record
+rule logging (``izola_acl_log``)  a22731f      37           SIGNOFF PASS, 29 passed
+================================  ===========  ===========  ==============================================
 
-The sign-off record (``runs/signoff.csv``) was renewed from the same
-databases with ``signoff run --record`` (28 passed in each), and then
-``signoff run --release`` passed both configurations:
+The base revision failed only its record: setup at SS had risen to
++46.2 ps, beyond the 2% of the period that the record allows around the
++16.9 ps of runs 30 and 31. The record (``runs/signoff.csv``) was renewed
+from run 36's databases with ``signoff run --record`` (28 passed), and
+``signoff run --release`` then passed both configurations on the databases
+of runs 36 and 37:
 
 .. code-block:: text
 
     SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.0 is still not made, although the sign-off command passes both
-revisions: both revisions miss their utilization target, and the logging
-revision's chains lie outside the floorplan check's band. The model
-check's largest differences are 3.2 ps (SS) and 1.6 ps (FF) for the base
-and 10.3 and 5.2 ps for the logging revision (38.2, 21.6, 31.7 and 17.2 ps
-against the derated block).
+The logging revision's rows of the record still hold run 31's figures,
+which run 37 meets within 2%.
+
+Both revisions miss their utilization target, and the logging revision's
+chains lie outside the floorplan check's band, so the design is not signed
+off at every target of the requirements. The model check's largest
+differences are 3.2 ps (SS) and 1.6 ps (FF) for the base and 9.3 and 4.7 ps
+for the logging revision (35.7, 20.1, 31.6 and 17.2 ps against the derated
+block).
 
 Own checks
 ----------
@@ -100,23 +106,26 @@ Own checks
    :widths: 34 33 33
 
    * - Own check
-     - Base, run 30
-     - Logging, run 31
+     - Base, run 36
+     - Logging, run 37
    * - Floorplan check
      - pass
      - fail: chains of 685 and 686 flops
    * - Utilization
-     - 41.6% against 44%: fail
-     - 44.0% against 48%: fail
+     - 41.7% against 44%: fail
+     - 44.1% against 48%: fail
    * - SLVT share (at most 32%)
      - 10.9%
-     - 12.7%
+     - 12.6%
    * - Shift timing on every scan flop, SS and FF
      - pass
      - pass
+   * - Shift timing check on a shift SDC that holds ``scan_en`` at 1
+     - fails as it should (19,257 of 20,578 pins unchecked)
+     - fails as it should (20,377 of 21,924 pins unchecked)
    * - Port registers, skew SS / FF (at most 47.05 ps)
-     - 26.8 / 26.4 ps
-     - 34.6 / 24.6 ps
+     - 26.1 / 25.4 ps
+     - 31.6 / 22.5 ps
    * - Scan shift through 16 chains
      - 1,055 bits, 0 mismatches
      - 1,054 bits, 0 mismatches
@@ -140,28 +149,36 @@ Each open item is a row of ``signoff/pending`` in the release commit.
      - Figure
      - Cause
    * - ``utilization``
-     - 41.6% against 44% (base, run 30) and 44.0% against 48% (logging, run
-       31), each to be met within one point.
+     - 41.7% against 44% (base, run 36) and 44.1% against 48% (logging, run
+       37), each to be met within one point.
      - The outline was frozen from run 7's routed cell area (9,305 um2 at
        44%). Closure has since needed fewer hold and repair buffers, and
        cells are not padded to reach the target.
    * - ``floorplan-check``
      - Logging revision: 16 chains of 685 and 686 flops, outside the
-       check's band of 540 to 660 (run 31).
+       check's band of 540 to 660 (run 37).
      - The band is 600 flops within 10%, the plan's chain length for the
        base revision. The logging revision adds 673 scan flops behind the
        same 16 chain ports.
+
+No further attempt was made on either item. The utilization can only be
+reached by padding the netlist or by a new outline, and the chain band only
+by more scan ports, and the outline and the pins are frozen.
+
+Hold at FF is +9.8 ps in the base revision and +7.8 ps in the logging
+revision. Both pass sign-off, but the logging revision keeps less than the
+10 ps that the block means to leave for flat timing at the top (Izola-ACL
+integration notes, Hand-off views).
 
 What the checks leave out
 -------------------------
 
 The sign-off command's equivalence check compares the routed netlist with
 the synthesized one only with ``scan_en`` at 0, and leaves the 16
-``scan_out`` ports out (its notes in runs 30 and 31). The scan paths are
+``scan_out`` ports out (its notes in runs 36 and 37). The scan paths are
 covered by the project's scan shift simulation through every chain, which
-is a simulation of one random pattern and not a proof. In the record and
-release runs that followed on the same databases, the equivalence check
-passed with 15 of 33,766 compare points (base) and 14 of 35,866 (logging)
-resting on 20,000 random cycles rather than a proof, all of them address
-inputs of ``u_pair_lookup.u_bucket1.u_macro``, where runs 30 and 31 had
-proved every point.
+is a simulation of one random pattern and not a proof. The comparison with
+the RTL proved every point but 15 (base) and 14 (logging) address inputs of
+``u_pair_lookup.u_bucket1.u_macro``, which rest on 20,000 random cycles.
+The sign-off DRC deck ran on 92 of the die's 459 windows, as the command
+chooses them.

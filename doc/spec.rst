@@ -403,8 +403,11 @@ of the band, where the band's M5 straps end under the wall. M5 is
 therefore 0.216 um wide, which gives each M5-M6 via four cuts, and M5 and
 M6 run at a 5.4 um pitch. The drop is estimated on the placed design by
 ``flow/scripts/ir_estimate.tcl`` from a power map by region and checked
-at sign-off. Sign-off reads 0.90% for the base revision (run 21, with the
-frozen outline's feed points) and 0.98% for the logging revision (run 23).
+at sign-off. Sign-off reads 1.13% for the base revision (run 36) and 0.98%
+for the logging revision (run 37), both on VSS. Its worst cell is not at the
+top of the band but at a clock buffer in its middle, ``sram_clock_path_20``
+at (158.7, 46.4) um in the base revision, where the drop rose from 6.3 mV
+in run 32 to 7.9 mV in run 36.
 
 Budgets
 -------

@@ -16,39 +16,40 @@ revision (`IZOLA_RULE_LOG`).
 <img src="doc/images/izola_acl_log_routed.png" width="49%" alt="Routed rule-logging revision in the same outline">
 </p>
 
-The base revision (left, run 30) and the rule-logging revision (right, run
-31) in the frozen outline, drawn from the final databases by
+The base revision (left, run 36) and the rule-logging revision (right, run
+37) in the frozen outline, drawn from the final databases by
 `flow/scripts/layout_picture.py` (`make picture`). The ten tall macros form
 the wall along the north edge, and the logic lives in the band along the
 south edge and in the channels between the macros.
 
 ## Status
 
-Release 1.0 is not made, and the design is not signed off at every target
-of the requirements. Both revisions pass the sign-off command, and two
-targets that the project's own checks measure are still missed.
+Release 1.0 is the build of a22731f's RTL, constraints and scripts, runs 36
+(base) and 37 (rule logging). The sign-off command passes both revisions
+(`signoff run --release`, below), but two targets of the requirements that
+the project's own checks measure are missed, so the design is not signed
+off at every target.
 
-Runs 30 (base) and 31 (rule logging) are the latest build of both
-revisions: the fill step with its ECO, the final stage, the whole sign-off,
-the own checks and the hand-off of `make signoff` at e955394, in a clean
-clone on the earlier stages of runs 28 and 29 (one `make signoff` in a
-clean clone of f20d908, reused by their input hashes):
+Runs 36 and 37 are one `make signoff` in a clean clone of a22731f. Its
+stages up to detailed routing were reused by their input hashes from runs
+32 and 33, one `make signoff` from an empty build folder on a new machine
+(see `runs/closure.rst`), and it ran the fill step with its ECO, the final
+stage, the whole sign-off, the own checks and the hand-off itself:
+
+    SIGNOFF FAIL izola_acl (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The base revision failed only its record. Its setup at SS had risen to
++46.2 ps, beyond the 2% of the period that the record allows around the
++16.9 ps of runs 30 and 31. The record was renewed from run 36's
+databases with `signoff run --record` (28 passed), and `signoff run
+--release` then passed both configurations on the databases of runs 36 and
+37:
 
     SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-After the sign-off record was renewed from the same databases
-(`signoff run --record`), `signoff run --release` passed both
-configurations with 29 checks each.
-
-Runs 28 and 29 had signed off with +3.2 and +3.4 ps of hold at FF. The
-ECO on the routed design now repairs hold to 14 ps, 4 ps above its 10 ps
-margin, because its full re-route moves hold by up to 8 ps, and it gives an
-endpoint that the repair leaves behind a delay cell of its own. Hold at FF
-is now +9.8 ps in both revisions, which leaves the chip room for the few ps
-that flat timing reads worse than the block alone (see `runs/closure.rst`).
-
-Utilization is 41.6% in the base revision against 44% and 44.0% in the
+Utilization is 41.7% in the base revision against 44% and 44.1% in the
 logging revision against 48%, each to be met within one point. The outline
 was frozen from run 7's routed cell area, and closure has since needed
 fewer cells, which are not padded. The logging revision's 16 scan chains
@@ -58,39 +59,39 @@ base revision, and the logging revision keeps the same 16 scan ports. Both
 are listed in `signoff/pending` and in the release note
 (`doc/release.rst`) with their figures and causes.
 
-The hand-off views of both revisions were built from runs 30 and 31 by the
+The hand-off views of both revisions were built from runs 36 and 37 by the
 same `make signoff`. Their ports agree in every view, the project's pin
 comparison finds the 1,065 pins of the two revisions alike, and both checks
-failed as they should on the damaged copies of their tests. No single
-`make signoff` from an empty build folder has yet run at e955394. One was
-started and stopped at detailed routing for lack of memory and time (see
-`runs/closure.rst`).
+failed as they should on the damaged copies of their tests. Hold at FF is
++9.8 ps in the base revision and +7.8 ps in the logging revision, which
+pass sign-off but leave the logging revision under the 10 ps that the
+block means to keep for flat timing at the top (see
+`doc/integration.rst`).
 
 ## Targets and results
 
-All figures come from runs 30 and 31 (see `runs/index.rst`), `make signoff`
-at e955394 from the fill step on, on the earlier stages of runs 28 and 29
-(a clean clone of f20d908). Sign-off figures are those of
-`signoff run signoff/NAME.toml`, and the rest come from the project's own
-checks. Targets are those of the requirements, and limits that the
-requirements leave to sign-off are marked as sign-off limits.
+All figures come from runs 36 and 37 (see `runs/index.rst`). Sign-off
+figures are those of `signoff run signoff/NAME.toml` in that `make
+signoff`, and the rest come from the project's own checks in the same run.
+Targets are those of the requirements, and limits that the requirements
+leave to sign-off are marked as sign-off limits.
 
-| Target | Requirement | Base, run 30 | Logging, run 31 |
+| Target | Requirement | Base, run 36 | Logging, run 37 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 29 |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +16.9 ps | +48.0 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +29.5 ps at SS, +9.8 ps at FF | +31.0 ps at SS, +9.8 ps at FF |
-| Shift mode at 100 MHz | slack >= 0 | setup +7,997 ps at SS, hold +9.8 ps at FF | setup +8,390 ps at SS, hold +9.8 ps at FF |
-| Clock-pin slew at TT | at most 60 ps (sign-off limit) | 42.4 ps | 47.7 ps |
-| Slew and capacitance | Liberty's limits (sign-off) | 0 pins over (worst slew 269 ps at SS) | 0 pins over (worst slew 272 ps at SS) |
-| Port-register skew | 5% of the period, 47.05 ps (sign-off limit) | 40.8 ps at SS; own check 26.8 ps SS, 26.4 ps FF | 36.6 ps at SS; own check 34.6 ps SS, 24.6 ps FF |
+| Sign-off verdict | SIGNOFF PASS | FAIL on its record only, 28 checks; after `--record`, `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 29 |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +46.2 ps | +51.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +19.0 ps at SS, +9.8 ps at FF | +30.0 ps at SS, +7.8 ps at FF |
+| Shift mode at 100 MHz | slack >= 0 | setup +7,986 ps at SS, hold +9.8 ps at FF | setup +8,417 ps at SS, hold +7.8 ps at FF |
+| Clock-pin slew at TT | at most 60 ps (sign-off limit) | 42.6 ps | 48.3 ps |
+| Slew and capacitance | Liberty's limits (sign-off) | 0 pins over (worst slew 269 ps at SS, 229 ps at FF) | 0 pins over (worst slew 253 ps at SS, 224 ps at FF) |
+| Port-register skew | 5% of the period, 47.05 ps (sign-off limit) | 39.8 ps at SS; own check 26.1 ps SS, 25.4 ps FF | 38.4 ps at SS; own check 31.6 ps SS, 22.5 ps FF |
 | Throughput | 1.06 G lookups/s | 1,000 lookups per 1,000 cycles, 1,062.7 M/s | 1,062.7 M/s |
 | Latency | at most 14 cycles, equal for every slot | 12 cycles for every slot | 12 cycles |
 | Cells at synthesis | about 50,000 (logging about 54,000), estimates | 49,536 (14 macros aside) | 52,535 |
-| Utilization (cells over the core less the macros) | 44% (logging about 48%), within one point | 41.6%: missed | 44.0%: missed |
-| SLVT share | at most 32% of instances | 10.9% | 12.7% |
-| Static IR drop | 2% per rail | 0.91% | 0.98% |
-| Power in the workload at TT | no limit (plan: about 100 mW, estimate) | 81.0 mW, macros 43.2 mW | 81.9 mW, macros 43.2 mW |
+| Utilization (cells over the core less the macros) | 44% (logging about 48%), within one point | 41.7%: missed | 44.1%: missed |
+| SLVT share | at most 32% of instances | 10.9% | 12.6% |
+| Static IR drop | 2% per rail | 1.13% | 0.98% |
+| Power in the workload at TT | no limit (plan: about 100 mW, estimate) | 81.1 mW, macros 43.2 mW | 82.0 mW, macros 43.2 mW |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0, pass, pass |
 | Mutants caught | at least 85%, 70% in control (sign-off limits) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | Coverage | 90% of lines and branches (sign-off limits) | 100% (222 lines), 100% (89 branches) | 100% (263 lines), 100% (101 branches) |
@@ -136,15 +137,13 @@ simulation through all 16 chains, and the four-state run of the RTL and the
 netlist. It then builds the hand-off views with their port check, the pin
 comparison of the two revisions, the tests of both checks on damaged copies
 of the views, the pin table and the port budget table (`make hand-off`).
-In runs 28 and 29, on 15 cores, synthesis to detailed routing took about
-2 h 35 min, the fill step with its ECO about 80 minutes (both revisions
-side by side), and each sign-off run about 30 minutes. In runs 30 and 31
-the fill step took 1 h 40 min to 1 h 47 min beside other runs. CI
-(`.ci/run`) ran to its end with every step passing in 37 minutes on a fresh
-clone of e955394 with an empty HOME, at low priority beside the fill steps
-and sign-off of runs 30 and 31, and in 32 minutes on a fresh clone of
-5648ac1 (the same scripts, with the documents and run records of runs 30
-and 31) beside two detailed routes.
+In runs 32 and 33, on the 15 cores of the present machine, synthesis to
+detailed routing took 66 minutes for both revisions side by side, the fill
+step with its ECO 35 to 40 minutes, and each sign-off run 10 to 20
+minutes. CI (`.ci/run`) ran to its end with every step passing in 10
+minutes on a fresh clone of d7fad3b with an empty HOME, at low priority
+beside the detailed routes of runs 32 and 33. Later commits change the ECO
+script, documents and run records, which CI does not run.
 
 ## Layout of the repository
 
