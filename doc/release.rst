@@ -41,8 +41,8 @@ Contents
      - ``checks/``, ``tests/``, ``tools/``
      - Floorplan, utilization, SLVT share, shift timing, port-register
        clock, scan shift and four-state checks, the views check and the pin
-       comparison with their tests, and the generators of the pin and port
-       budget tables.
+       comparison, the tests of these checks on bad inputs, and the
+       generators of the pin and port budget tables.
    * - Views
      - built by ``make views``
      - GDS, LEF, netlists, SPEF, Liberty and SDC by mode and corner, with
