@@ -140,10 +140,10 @@ of the views, the pin table and the port budget table (`make hand-off`).
 In runs 32 and 33, on the 15 cores of the present machine, synthesis to
 detailed routing took 66 minutes for both revisions side by side, the fill
 step with its ECO 35 to 40 minutes, and each sign-off run 10 to 20
-minutes. CI (`.ci/run`) ran to its end with every step passing in 10
-minutes on a fresh clone of d7fad3b with an empty HOME, at low priority
-beside the detailed routes of runs 32 and 33. Later commits change the ECO
-script, documents and run records, which CI does not run.
+minutes. CI (`.ci/run`) ran to its end with every step passing in 12
+minutes on a fresh clone of bbcee49 (release 1.0's scripts with its
+documents) with an empty HOME, and in 10 minutes on d7fad3b at low priority
+beside the detailed routes of runs 32 and 33.
 
 ## Layout of the repository
 
