@@ -158,14 +158,19 @@ utl::info FLW 894 "$trimmed hold delay cells stepped down ($steps steps) to the 
 #
 # repair_timing -hold gives up on a few endpoints (RSZ-0064). In run 29 it left the logging
 # revision's input valid register at +4.3 ps with almost 200 ps of setup, and sign-off read
-# +3.4 ps there at FF. Each cell pin still under the hold margin gets a delay cell of its own
-# in front of it, from HB1 up until hold reaches the target, and a size that takes setup under
-# its margin is undone. A pin with too little setup for HB1 is left and reported. A pin comes
-# once for each clock that captures there, and insert_buffer appends a number to the names it
-# is given.
+# +3.4 ps there at FF. Each cell pin still under the repair's target gets a delay cell of its
+# own in front of it, from HB1 up until hold reaches the target, and a size that takes setup
+# under its margin is undone. A pin with too little setup for HB1 is left and reported. A pin
+# comes once for each clock that captures there, and insert_buffer appends a number to the
+# names it is given.
+# Pins were taken only under the margin until run 37: the repair left hold WNS at +10.0 ps
+# (base, run 36) and +10.7 ps (logging, run 37) in this view, the new route took pins that sat
+# between the margin and the target under it, and sign-off read +9.8 and +7.8 ps at FF, at
+# macro address inputs. This view read the same figures as sign-off after the route. A pin
+# now needs the route allowance above the margin before the route.
 set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set short_pins [dict create]
-foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 200 \
+foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 5000 \
     -endpoint_path_count 1] {
   set name [get_full_name [$end pin]]
   if { [string first / $name] >= 0 } {
@@ -201,7 +206,13 @@ dict for {name pin} $short_pins {
     [get_property $pin slack_max]]
 }
 utl::info FLW 895 "$mended hold endpoints mended with a delay cell of their own."
-izola_slack "After the hold repair"
+lassign [izola_slack "After the hold repair"] repaired_setup repaired_hold
+# In runs 34 and 36 this view read setup -1,107 ps on one endpoint here and +46.2 ps after the
+# route. The worst path is written out whenever setup is under its margin at this point.
+if { $repaired_setup < $setup_margin } {
+  report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1
+}
 detailed_placement
 check_placement -verbose
 
