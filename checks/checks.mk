@@ -11,7 +11,8 @@ FINAL_DB = $(ORFS_RESULTS)/6_final.odb
 FINAL_SPEF = $(ORFS_RESULTS)/6_final.spef
 FINAL_NETLIST = $(ORFS_RESULTS)/6_final.v
 
-OWN_CHECKS = floorplan-check utilization slvt-share shift-checked shift-checked-test port-registers scan-shift xprop
+OWN_CHECKS = floorplan-check utilization slvt-share shift-checked shift-checked-test floorplan-check-test \
+	port-registers scan-shift xprop
 .PHONY: own-checks floorplan-check-ci $(OWN_CHECKS)
 
 own-checks:
@@ -41,6 +42,10 @@ shift-checked:
 # The same check must fail when the shift SDC also holds scan_en at 1
 shift-checked-test:
 	tests/test_shift_checked.sh $(FINAL_DB)
+
+# The scan chain item must fail on copies with a flop moved to another chain and with one off its chain
+floorplan-check-test:
+	tests/test_floorplan_check.sh $(PLACED_DB) $(FLOW_CONFIG)
 
 # FF is measured even when SS misses, and the target fails if either corner does.
 port-registers:

@@ -14,16 +14,13 @@ from utilization import is_fill, utilization_parts
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Specification figures
-ASPECT_RATIO = 1.6
-ASPECT_TOLERANCE = 0.05
+DIE_RATIO_MIN = 1.55
+DIE_RATIO_MAX = 1.65
 TRIE_CHANNEL_UM = 6.0
 RULE_CHANNEL_UM = 20.0
 TOP_SIGNAL_LAYER = "M7"
 MESH_LAYERS = {"M8": "horizontal", "M9": "vertical"}
 CHAINS = 16
-CHAIN_FLOPS = 600
-CHAIN_TOLERANCE = 0.10
-CHAIN_SPREAD = 0.05
 
 # Check tolerances
 DENSITY_TOLERANCE_PCT = 5.0
@@ -165,12 +162,12 @@ def check_outline(design, report):
         actual = [box.xMin(), box.yMin(), box.xMax(), box.yMax()]
         report.item(f"outline {name}", actual == [round(value * design.dbu) for value in expected],
                     f"{design.box_um(box)} um, set to {tuple(expected)}")
-    width = design.um(design.core.dx())
-    height = design.um(design.core.dy())
+    width = design.um(design.die.dx())
+    height = design.um(design.die.dy())
     ratio = width / height
-    report.item("aspect ratio", abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE and width > height,
-                f"core {width:.3f} x {height:.3f} um, {ratio:.3f}:1 long east-west "
-                f"(target {ASPECT_RATIO} +/- {ASPECT_TOLERANCE})")
+    report.item("aspect ratio", DIE_RATIO_MIN <= ratio <= DIE_RATIO_MAX and width > height,
+                f"die {width:.3f} x {height:.3f} um, {ratio:.3f}:1 long east-west "
+                f"(plan {DIE_RATIO_MIN} to {DIE_RATIO_MAX})")
 
 
 def check_macros(design, report):
@@ -554,7 +551,7 @@ def check_scan(design, report):
                            "flow does not run scan_stitch.tcl yet")
         return
 
-    lengths = []
+    lengths = {}
     problems = []
     chained = set()
     for chain in range(CHAINS):
@@ -574,7 +571,7 @@ def check_scan(design, report):
             elif not scan_inputs and len(ports) == 1:
                 if ports[0][0] != f"scan_out[{chain}]":
                     problems.append(f"chain {chain} ends at {ports[0][0]}")
-                lengths.append(length)
+                lengths[chain] = length
                 break
             else:
                 problems.append(f"chain {chain} after {length} flops reaches {len(scan_inputs)} scan "
@@ -584,14 +581,18 @@ def check_scan(design, report):
             problems.append(f"chain {chain} has no net at scan_in or after {length} flops")
     if len(chained) != len(flops):
         problems.append(f"{len(flops) - len(chained)} flops in no chain")
+
+    # Balanced chains
+    shortest = len(flops) // CHAINS
+    longest = (len(flops) + CHAINS - 1) // CHAINS
     if not problems:
-        low = CHAIN_FLOPS * (1 - CHAIN_TOLERANCE)
-        high = CHAIN_FLOPS * (1 + CHAIN_TOLERANCE)
-        if not all(low <= length <= high for length in lengths):
-            problems.append(f"lengths outside {low:.0f} to {high:.0f}")
-        if max(lengths) > min(lengths) * (1 + CHAIN_SPREAD):
-            problems.append(f"longest more than {100 * CHAIN_SPREAD:.0f}% above shortest")
-    detail = f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops" if lengths else "no chain"
+        outside = [f"chain {chain} has {length}" for chain, length in lengths.items()
+                   if not shortest <= length <= longest]
+        if outside:
+            problems.append(f"not within {shortest} to {longest} flops: {', '.join(outside)}")
+    detail = f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops" \
+        if lengths else "no chain"
+    detail += f" (balanced: {shortest} to {longest} for {len(flops)} scan flops in {CHAINS} chains)"
     report.item("scan chains", not problems, "; ".join(problems[:4] + [detail]))
 
 
