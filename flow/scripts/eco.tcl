@@ -168,43 +168,53 @@ utl::info FLW 894 "$trimmed hold delay cells stepped down ($steps steps) to the 
 # between the margin and the target under it, and sign-off read +9.8 and +7.8 ps at FF, at
 # macro address inputs. This view read the same figures as sign-off after the route. A pin
 # now needs the route allowance above the margin before the route.
-set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
-set short_pins [dict create]
-foreach end [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 5000 \
-    -endpoint_path_count 1] {
-  set name [get_full_name [$end pin]]
-  if { [string first / $name] >= 0 } {
-    dict set short_pins $name [$end pin]
-  }
-}
-set mended 0
-dict for {name pin} $short_pins {
-  lassign [izola_pin_slacks $pin] setup_slack hold_slack
-  if { $setup_slack < $setup_margin + 50 } {
-    utl::report [format "  %s: left at hold %.1f ps, setup %.1f ps" $name $hold_slack $setup_slack]
-    continue
-  }
-  incr mended
-  insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin -buffer_name eco_hold_${mended}_ \
-    -net_name eco_hold_net_${mended}_
-  set cell [get_full_name [get_cells eco_hold_${mended}_*]]
-  set size 0
-  lassign [izola_pin_slacks $pin] new_setup new_hold
-  while { $new_hold < $hold_target && $size < [llength $sizes] - 1 } {
-    replace_cell $cell [lindex $sizes [expr {$size + 1}]]
-    lassign [izola_pin_slacks $pin] next_setup next_hold
-    if { $next_setup < $setup_margin } {
-      replace_cell $cell [lindex $sizes $size]
-      break
+proc izola_short_pins { limit } {
+  set pins [dict create]
+  foreach end [find_timing_paths -path_delay min -slack_max $limit -group_path_count 5000 \
+      -endpoint_path_count 1] {
+    set name [get_full_name [$end pin]]
+    if { [string first / $name] >= 0 } {
+      dict set pins $name [$end pin]
     }
-    incr size
-    set new_setup $next_setup
-    set new_hold $next_hold
   }
-  utl::report [format "  %s: %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $name \
-    [lindex $sizes $size] $hold_slack [get_property $pin slack_min] $setup_slack \
-    [get_property $pin slack_max]]
+  return $pins
 }
+
+proc izola_mend { pins prefix setup_margin hold_target } {
+  set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set cells {}
+  dict for {name pin} $pins {
+    lassign [izola_pin_slacks $pin] setup_slack hold_slack
+    if { $setup_slack < $setup_margin + 50 } {
+      utl::report [format "  %s: left at hold %.1f ps, setup %.1f ps" $name $hold_slack $setup_slack]
+      continue
+    }
+    set index [expr {[llength $cells] + 1}]
+    insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin -buffer_name ${prefix}_${index}_ \
+      -net_name ${prefix}_net_${index}_
+    set cell [get_full_name [get_cells ${prefix}_${index}_*]]
+    lappend cells $cell
+    set size 0
+    lassign [izola_pin_slacks $pin] new_setup new_hold
+    while { $new_hold < $hold_target && $size < [llength $sizes] - 1 } {
+      replace_cell $cell [lindex $sizes [expr {$size + 1}]]
+      lassign [izola_pin_slacks $pin] next_setup next_hold
+      if { $next_setup < $setup_margin } {
+        replace_cell $cell [lindex $sizes $size]
+        break
+      }
+      incr size
+      set new_setup $next_setup
+      set new_hold $next_hold
+    }
+    utl::report [format "  %s: %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" $name \
+      [lindex $sizes $size] $hold_slack [get_property $pin slack_min] $setup_slack \
+      [get_property $pin slack_max]]
+  }
+  return $cells
+}
+
+set mended [llength [izola_mend [izola_short_pins $hold_target] eco_hold $setup_margin $hold_target]]
 utl::info FLW 895 "$mended hold endpoints mended with a delay cell of their own."
 lassign [izola_slack "After the hold repair"] repaired_setup repaired_hold
 # In runs 34 and 36 this view read setup -1,107 ps on one endpoint here and +46.2 ps after the
@@ -251,8 +261,99 @@ global_connect
 check_placement
 
 # extract_parasitics drops the router's patches from the database (the sign-off command's
-# routing notes), so the database is written first and the extraction after it only reports.
+# routing notes), so the routed database is written first and extracted in a session of its
+# own, and this session reads the result.
+proc izola_extract_apart { database name } {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  set script $::env(RESULTS_DIR)/$name.tcl
+  set file [open $script w]
+  puts $file "read_db $database"
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $file "write_spef $spef"
+  close $file
+  exec openroad -exit -no_splash -threads 1 $script >& $::env(LOG_DIR)/$name.log
+  izola_read_spef $spef
+}
+
+proc izola_read_spef { spef } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-izola_extract 6_1_eco_after
-izola_slack "After the ECO"
+izola_extract_apart $::env(RESULTS_DIR)/6_1_fill.odb 6_1_eco_after
+lassign [izola_slack "After the ECO"] routed_setup routed_hold
 izola_drv "After the ECO"
+if { $routed_hold >= $hold_margin } {
+  return
+}
+
+# Hold after the route
+#
+# The new route moves hold by a few ps either way. In the trial of this ECO on run 37's routed
+# database, every pin had +14.0 ps or more before the route and one macro write-data input
+# came out at +8.9 ps at FF. Each cell pin left under the margin gets a delay cell of its own.
+# Every other cell is locked while the new cells are legalized, and only the new cells' nets
+# are routed again, so the rest of the routing stays as it is. The database is replaced only
+# when that route is complete and clean and hold has improved.
+set short_pins [izola_short_pins $hold_margin]
+set round_db $::env(RESULTS_DIR)/6_1_eco_round.odb
+set round_drc $::env(REPORTS_DIR)/6_1_eco_round_drc.rpt
+if { [catch {
+  remove_fillers
+  set statuses [dict create]
+  foreach inst [$block getInsts] {
+    dict set statuses [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+
+  # The edits above leave the estimate stale (EST-0104 in the first trial), so the parasitics
+  # are read again.
+  izola_read_spef $::env(RESULTS_DIR)/6_1_eco_after.spef
+  global_route -start_incremental
+  set cells [izola_mend $short_pins eco_late $setup_margin $hold_target]
+  foreach cell $cells {
+    [$block findInst $cell] setPlacementStatus PLACED
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  set nets {}
+  foreach cell $cells {
+    foreach iterm [[$block findInst $cell] getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
+      }
+    }
+  }
+  utl::info FLW 896 "[llength $cells] delay cells after the route, [llength $nets] nets to route again."
+  global_route -end_incremental
+  detailed_route -output_drc $round_drc -verbose 1
+  filler_placement $filler_masters
+  global_connect
+  check_placement
+} message] } {
+  utl::warn FLW 897 "The hold round after the route stopped, and its database is dropped: $message"
+  return
+}
+set markers [expr {[file exists $round_drc] ? [file size $round_drc] : 0}]
+if { ![design_is_routed] || $markers > 0 } {
+  utl::warn FLW 898 "The hold round after the route left unrouted nets or DRC markers, and its database is dropped."
+  return
+}
+orfs_write_db $round_db
+izola_extract_apart $round_db 6_1_eco_round
+lassign [izola_slack "After the hold round"] round_setup round_hold
+set round_drv [izola_drv "After the hold round"]
+if { $round_hold > $routed_hold && $round_setup >= min($routed_setup, $setup_margin) && $round_drv == 0 } {
+  file copy -force $round_db $::env(RESULTS_DIR)/6_1_fill.odb
+  utl::info FLW 899 "The hold round after the route replaces 6_1_fill.odb."
+} else {
+  utl::warn FLW 900 "The hold round after the route did not improve hold, and its database is dropped."
+}
