@@ -14,7 +14,8 @@ from utilization import is_fill, utilization_parts
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # Specification figures
-DIE_RATIO_MIN = 1.55
+# About 1.6:1. The release 1.1 outline window (4,683 to 4,708 sites) gives 1.546 to 1.555.
+DIE_RATIO_MIN = 1.54
 DIE_RATIO_MAX = 1.65
 TRIE_CHANNEL_UM = 6.0
 RULE_CHANNEL_UM = 20.0

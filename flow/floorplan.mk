@@ -4,13 +4,13 @@ IZOLA_FLOORPLAN_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 IZOLA_SCRIPTS := $(IZOLA_FLOORPLAN_DIR)/scripts
 
 # Outline
-# Release 1.1: a core of 4696 sites by 600 rows. The height and the west part of the outline are
+# Release 1.1: a core of 4683 sites by 600 rows. The height and the west part of the outline are
 # release 1.0's (frozen at RTL freeze from the first routed pass); the width is re-derived from
-# the closed design in the specification ("Outline"), and the 8.7 um comes out of the strip east
+# the closed design in the specification ("Outline"), and the 9.5 um comes out of the strip east
 # of the wall. The rows and the M4 tracks come back into step every 2.16 um, so the margin and
 # the height are whole periods of it and the wall's pins land on tracks. Release 1.0 (4858
 # sites, 262.332 um) builds from its own commit.
-export IZOLA_CORE_WIDTH ?= 253.584
+export IZOLA_CORE_WIDTH ?= 252.882
 export IZOLA_CORE_HEIGHT ?= 162.00
 export IZOLA_CORE_MARGIN ?= 2.16
 IZOLA_DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", $(IZOLA_CORE_WIDTH) + 2 * $(IZOLA_CORE_MARGIN) }')

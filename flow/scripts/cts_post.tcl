@@ -779,7 +779,12 @@ proc izola_logic_fanout_registers { net depth } {
     }
     set level $next
   }
-  return [lsort -unique $found]
+  # By name, since handles sort by memory address
+  set unique [dict create]
+  foreach inst $found {
+    dict set unique [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $unique]] { dict get $unique $name }]
 }
 
 # A register's group: the first clock gate above it, delayed at its clock input, or else the

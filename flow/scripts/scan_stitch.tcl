@@ -291,8 +291,18 @@ foreach inst [$block getInsts] {
 foreach inst $idle_ties {
   odb::dbInst_destroy $inst
 }
-foreach net [lsort -unique $loose] {
-  if { $net ne "NULL" && [$net getITerms] eq {} && [$net getBTerms] eq {} } {
+
+# Loose nets go in order of their ids. Sorted as handles they went in order of memory address,
+# which changes from run to run, and so did the ids that repair_design hands out next.
+set loose_nets [dict create]
+foreach net $loose {
+  if { $net ne "NULL" } {
+    dict set loose_nets [$net getId] $net
+  }
+}
+foreach id [lsort -integer [dict keys $loose_nets]] {
+  set net [dict get $loose_nets $id]
+  if { [$net getITerms] eq {} && [$net getBTerms] eq {} } {
     odb::dbNet_destroy $net
   }
 }
