@@ -221,3 +221,67 @@ are described in Izola-ACL specification, Design decisions.
      - Early IR estimate at placement: 0.96% VDD and 0.81% VSS for the
        base revision (run 3). Sign-off IR: 0.90% for the base revision
        (run 21) and 0.98% for the logging revision (run 23).
+
+Review of the release 1.1 outline
+---------------------------------
+
+The plan's section on release 1.1 was reviewed against the requirements
+alone, looking for faults at the budgets and at the limits. The fixes are
+in the plan and in Izola-ACL specification, Outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 29 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 12
+     - The die shrinks by about 9 um and the 513 east pins move west,
+       while the requirements fix the outline and pins at RTL freeze. A
+       chip that carries the 1.0 base revision cannot take a 1.1 logging
+       revision in the same place.
+     - serious
+     - Release 1.1 is a new freeze of the outline for both revisions
+       together, and both are signed off and handed over again. Release
+       1.0 stays buildable from a22731f, and the integration notes say
+       which outline and abstract go with which release.
+     - Pin comparison of the two 1.1 revisions and of 1.1's abstract with
+       1.0's, in the hand-off of the release run (runs 43 and 44, not yet
+       run). On the placed databases the 513 east pins of both revisions
+       moved 9.45 um west and no other pin moved (Izola-ACL integration
+       notes, Outlines and releases).
+   * - 13
+     - At 4,696 sites the base revision may grow only 0.6% before it
+       passes 45%, and the logging revision may shrink only 0.6% before
+       it falls under 47%, while 1.0's routed area moved by about 0.5%
+       from run to run. A width fixed before routing can leave one
+       revision outside its band.
+     - serious
+     - Both revisions are routed at 4,696 sites first, and the width is
+       then fixed from their routed areas. Cells are never added and
+       logic never cut to move the figure.
+     - Utilization after the ECO at 4,696 sites: 44.4% base (run 40) and
+       46.8% logging (run 41), so the logging revision fell under its
+       band there. The width was fixed at 4,683 sites, the window's lower
+       end, where about 47.0% is expected. The release run's own check
+       (runs 43 and 44) has not run yet.
+   * - 14
+     - The 1.1 die is 1.546 to 1.555:1 across the window, under the
+       requirements' "about 1.6:1" at its lower end.
+     - minor
+     - The die ratio is quoted, and widths of 4,695 sites or more are
+       preferred where the areas allow.
+     - The floorplan check reads the die ratio (1.546:1 at 4,683 sites)
+       against 1.54 to 1.65. The areas leave no width of 4,695 sites or
+       more where the logging revision reaches 47%.
+   * - 15
+     - The first die-area goal (42,770 to 43,015 um2) also passed 4,709
+       sites, where the logging revision would read under 47%.
+     - minor
+     - The goal is the whole-site window, 4,683 to 4,708 sites or
+       42,777 to 43,003 um2.
+     - The die-area goal of the locked limits (42,777 to 43,003 um2). The
+       4,683-site die is 42,777.8 um2.

@@ -42,6 +42,42 @@ logging revision only once the DPU uses rule logging. Software written for
 the logging revision also runs on the base revision, where the log opcodes
 leave the packet unchanged and the ``log`` and ``log_rule`` bits read 0.
 
+Outlines and releases
+---------------------
+
+Each release freezes one outline and one set of pins for both revisions,
+and its two revisions are pin-identical (``checks/pin_compare.py`` in the
+hand-off of each release run). A chip takes the abstract (LEF) and views of
+one release only. Revisions of different releases do not fit the same
+place: a chip that carries the 1.0 base revision takes the 1.0 logging
+revision, and release 1.0 stays buildable from its commit.
+
+=======  =======  ====================================  ====================================
+Release  Commit   Core                                  Die
+=======  =======  ====================================  ====================================
+1.0      a22731f  4,858 sites, 262.332 x 162.00 um      266.652 x 166.32 um (1.60:1)
+1.1      fb7b59d  4,683 sites, 252.882 x 162.00 um      257.202 x 166.32 um (1.546:1)
+=======  =======  ====================================  ====================================
+
+Release 1.1 takes 9.45 um (175 sites) out of the strip east of the macro
+wall. The west and south pins keep their positions, and the east pins keep
+their y positions and order and move west with the edge.
+Measured on the placed databases of the 1.1 release run (runs 43 and 44)
+against release 1.0's (runs 36 and 37), the same in both revisions:
+
+==========  ====  ===============  ===============
+Edge        Pins  Moved in x (um)  Moved in y (um)
+==========  ====  ===============  ===============
+west        513   0                0
+south       37    0                0
+east        513   -9.45            0
+==========  ====  ===============  ===============
+
+Release 1.1 is not made yet (Izola-ACL release notes, Release 1.1). Its
+hand-off will compare the two releases' abstracts with
+``tools/pin_moves.py`` and its two revisions with ``checks/pin_compare.py``.
+Until then, a chip takes release 1.0's abstract and views.
+
 Clocks and modes
 ----------------
 
@@ -348,7 +384,10 @@ Inside the block, hold at FF is +9.8 ps in the base revision (run 36) and
 because flat timing of the chip with the block's netlist and SPEF can read
 hold inside the block a few ps worse than the block alone. The ECO aims at
 14 ps and its full re-route takes some of it back, so the logging revision
-ended under the 10 ps that the block means to keep.
+ended under the 10 ps that the block means to keep. For release 1.1 the ECO
+gives every pin still under 10 ps after its re-route a delay cell of its
+own and routes only those nets again; in the 4,696-site trial of the
+logging revision (run 41) that took hold at FF from +8.6 to +10.4 ps.
 
 Pins
 ----
@@ -363,8 +402,8 @@ the same by ``checks/pin_compare.py``.
 Known limits
 ------------
 
-The full list of open items, with their causes, is in Izola-ACL 1.0 release
-notes, Open items.
+The full list of open items, with their causes, is in Izola-ACL release
+notes.
 
 * The design is not signed off at every target. Utilization is 41.7%
   (base) and 44.1% (logging) against 44% and 48%, and the logging

@@ -1,5 +1,77 @@
-Izola-ACL 1.0 release notes
-===========================
+Izola-ACL release notes
+=======================
+
+Release 1.1
+-----------
+
+Release 1.1 gives both revisions one smaller outline, re-derived from the
+closed design, so that both read within one point of their utilization
+targets. It is not made yet: its ``make signoff`` from an empty build folder
+(runs 43 and 44, commit fb7b59d) was still running when these notes were
+last written, and release 1.0 stays the released design.
+
+What changes from 1.0, and why:
+
+* The core is 4,683 sites (252.882 um) wide in place of 4,858, with the
+  same height, wall, channels, macro rows and west and south pins. The
+  9.45 um come out of the strip east of the wall, so the 513 east pins move
+  9.45 um west. The width was fixed from the routed areas of both revisions
+  at the plan's trial width of 4,696 sites (runs 40 and 41): 8,761 um2
+  (base) and 9,231 um2 (logging) after the ECO, which read 44.4% and 46.8%
+  there. The lower end of the window is the only width where the logging
+  revision reaches its band, and only just (47.0% expected, with the base
+  revision at 44.6%). Izola-ACL specification, Outline, gives the
+  derivation.
+* The ECO keeps 10 ps of hold at FF after its re-route. Pins between the
+  margin and the repair's target now get a delay cell before the re-route,
+  and a second round after it gives each pin still under the margin a
+  delay cell and routes only those nets again (runs 38, 39 and 41).
+* The floorplan check derives its chain band from each revision's scan-flop
+  count (16 chains balanced within one flop, 643 and 644 flops in the base,
+  685 and 686 in the logging revision) in place of 540 to 660, and its test
+  fails a copy with an unbalanced chain and one with a flop off its chain.
+  It reads the die ratio, 1.546:1 at this width.
+* Placement repeats to the byte. Two flow scripts sorted SWIG handles, and
+  so memory addresses, which reordered the ids of the nets that later
+  repairs create (run 42).
+* The sign-off feed points keep release 1.0's bump map, fixed to the west
+  and south edges, and lose the pads east of the new edge.
+
+Trial at 4,696 sites (runs 40 and 41)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff`` from an empty build folder at 4,696 sites routed both
+revisions. The logging revision (run 41) gave ``SIGNOFF FAIL
+izola_acl_log: 28 passed; failed: record``, failing the record only on the
+core and die area that the new outline moves and on the wire length, with
+setup +55.5 ps at SS, hold +10.4 ps at FF, IR drop 0.78% and 81.8 mW. Its
+own checks failed on utilization (46.8%) and on the port-register skew
+(52.7 ps at SS against 47.05 ps, with ten egress registers placed in the
+class-map channel). The base revision (run 40) read 44.4% and, in the
+ECO's view, setup +17.7 ps and hold +10.0 ps, and its fill step was then
+killed for lack of memory, so it has no sign-off. Izola-ACL runs, Release
+1.1 outline, gives the figures.
+
+Open items of 1.1
+~~~~~~~~~~~~~~~~~
+
+* Release run: runs 43 and 44 must end with ``SIGNOFF PASS`` in both
+  revisions and every own check passing, then ``signoff run --release``.
+  The record (``runs/signoff.csv``) still holds release 1.0's figures, and
+  the new outline moves the die and core area by 3.5% and 3.6%, so the
+  record check will fail until ``signoff run --record`` is taken after a
+  release run that passes everything else.
+* Utilization of the logging revision is expected at 47.0%, on the lower
+  edge of its band. A result under 47% leaves no width in the locked window
+  that reaches it.
+* Port-register skew: the own check failed in run 41 at 4,696 sites
+  (52.7 ps at SS). In run 44 at 4,683 sites the clock tree database reads
+  33.5 ps with placement parasitics, but the routed figure is not known yet.
+* The hand-off views of 1.1, the comparison of its two revisions' pins and
+  the comparison of its abstract with 1.0's come from the release run.
+
+Release 1.0
+-----------
 
 Izola-ACL 1.0 is the security-group lookup engine of the DPU, one flat block
 on ASAP7 at 941 ps with 14 SRAM macros. It is released in two revisions from
@@ -8,7 +80,7 @@ one RTL, the base revision (``izola_acl``) and the rule-logging revision
 macros and pins.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +131,7 @@ and port budget tables. How the views are
 used, and what they rest on, is given in Izola-ACL integration notes.
 
 Runs
-----
+~~~~
 
 Release 1.0 is the build of a22731f, runs 36 (base) and 37 (rule logging)
 in Izola-ACL runs: one ``make signoff`` in a clean clone of that commit,
@@ -99,7 +171,7 @@ for the logging revision (35.7, 20.1, 31.6 and 17.2 ps against the derated
 block).
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +209,7 @@ Own checks
      - pass (1,065 pins alike)
 
 Open items
-----------
+~~~~~~~~~~
 
 Each open item is a row of ``signoff/pending`` in the release commit.
 
@@ -171,7 +243,7 @@ revision. Both pass sign-off, but the logging revision keeps less than the
 integration notes, Hand-off views).
 
 What the checks leave out
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's equivalence check compares the routed netlist with
 the synthesized one only with ``scan_en`` at 0, and leaves the 16

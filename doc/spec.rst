@@ -275,27 +275,55 @@ without fill or decap) over the core area less the macro area. The sign-off
 command's own utilization counts the macros as well, so it reads much
 higher.
 
-**Outline.** The outline was fixed at RTL freeze from the first routed
-base revision (run 7 in the runs table, commit 9e5cf8f). That run had
-9,305 um2 of standard cells, which was 47.5% of its 19,582 um2 of free
-core. For 44%::
+**Outline.** Release 1.0 froze the outline at RTL freeze from the first
+routed base revision (run 7 in the runs table, commit 9e5cf8f), which had
+9,305 um2 of standard cells, 5,447 hold buffers among them. For 44% that
+gave a core of 262.332 x 162.00 um (4,858 sites by 600 rows, die
+266.652 x 166.32 um). Closure later needed far fewer hold buffers, and
+release 1.0 read 41.7% (base, 8,831 um2, run 36) and 44.1% (logging,
+9,332 um2, run 37) in it.
 
-    free core       9,305 / 0.44                  = 21,148 um2
-    core            21,148 + 21,338.5             = 42,487 um2
-    height          75 x 2.16 um (M4 track period) = 162.00 um
-    width           42,487 / 162.00               = 262.3 um
-    core            262.332 x 162.00 um (1.62:1)  = 42,498 um2
-    die             core + 2 x 2.16 um margin     = 266.652 x 166.32 um = 44,350 um2
-    free core       42,498 - 21,338.5             = 21,159 um2
+Release 1.1 keeps the height, the wall, the channels, the macro rows and
+the west and south pins, and takes the width out of the strip east of the
+wall. The free core F is the core less the 21,338.5 um2 of macros. Both
+revisions sit inside their bands (base at most 45%, logging at least 47%)
+when A_base / 0.45 <= F <= A_log / 0.47, and each sits equally far inside
+when F = (A_base + A_log) / 0.92. With release 1.0's areas that is
+19,742 um2, or 4,696 sites::
 
-The core is 4,858 sites by 600 rows. The height is a whole number of
-2.16 um periods so that the wall's pin columns stay on M4 tracks. The wall
-(244.4 um) fits with 17.9 um to spare, and the band is 162.00 - 84.00 =
-78.0 um high. The rule-logging revision was placed in this outline before
-it was frozen (run 8): 8,576 um2 of cells, 40.5% at placement, with every
-floorplan region under its density budget. Closure must now fit in
-21,159 um2 at 44% (9,310 um2) for the base revision and at 48%
-(10,156 um2) with rule logging, each within one point.
+    height          75 x 2.16 um (M4 track period)  = 162.00 um
+    window          4,683 to 4,708 sites            = 252.882 to 254.232 um
+    trial           4,696 sites x 0.054 um          = 253.584 um
+    free core       162.00 x 253.584 - 21,338.5      = 19,742 um2
+
+Both revisions were routed at 4,696 sites (runs 40 and 41). Cells were
+fewer than in release 1.0 at every stage from the clock tree on, because
+the smaller outline needs fewer repair and hold buffers:
+
+=============  =================  =================  =================  =================
+Stage          Base, run 36       Base, run 40       Logging, run 37    Logging, run 41
+=============  =================  =================  =================  =================
+placement      7,751 um2          7,728 um2          8,230 um2          8,213 um2
+clock tree     8,721 um2          8,650 um2          9,225 um2          9,122 um2
+routing        8,781 um2          8,708 um2          9,287 um2          9,180 um2
+final          8,831 um2 (41.7%)  8,761 um2 (44.4%)  9,332 um2 (44.1%)  9,231 um2 (46.8%)
+=============  =================  =================  =================  =================
+
+The final areas are after the ECO on the routed design (run 40's from the
+database its fill step wrote before it was stopped). The balanced free
+core is then (8,761 + 9,231) / 0.92 = 19,557 um2, or 4,675 sites, below
+the window. The width is therefore the window's lower end, where the logging
+revision reads nearest its band::
+
+    core            4,683 sites x 0.054 um          = 252.882 x 162.00 um = 40,967 um2
+    die             core + 2 x 2.16 um margin        = 257.202 x 166.32 um = 42,778 um2 (1.546:1)
+    free core       40,967 - 21,338.5                = 19,628 um2
+    expected        8,761 / 19,628 = 44.6% base, 9,231 / 19,628 = 47.0% logging
+
+The logging revision is expected to sit on the edge of its band at this
+width, and the base revision 0.4 point inside its own. The die is 1.546:1,
+a little under the 1.55:1 that the plan prefers. The wall (244.4 um) fits
+with 8.4 um to spare, and the band is 162.00 - 84.00 = 78.0 um high.
 
 **Wall.** Two 84 um macros cannot share a column in a 162 um core, so the
 ten tall macros stand side by side. They form five facing pairs, west to
@@ -311,8 +339,8 @@ back to back::
 
 The floorplan script puts every macro on the 0.054 um site grid, which adds
 a little at each step. The wall as built runs from x = 2.160 to 246.604 um
-(see the table below), so it is 244.444 um wide and leaves 17.888 um of the
-262.332 um core width. The trie channels are 6 um wide. The rule channel is
+(see the table below), so it is 244.444 um wide and leaves 8.438 um of the
+252.882 um core width (17.888 um of 262.332 um in release 1.0). The trie channels are 6 um wide. The rule channel is
 20 um wide because the class maps put a pin on every M4 track, and the
 encoder and the hold buffers of the bitmap macros' inputs (about 1,060 of
 them) sit at its foot.
@@ -336,8 +364,8 @@ class map low, high    R180, MX     south   160.056, 213.354
 =====================  ===========  ======  ===================
 
 The x positions are in die coordinates (core from
-2.16 um). The wall stands flush with the west core edge and leaves a
-17.9 um pocket at the east end. The floorplan script derives the positions
+2.16 um). The wall stands flush with the west core edge and leaves an
+8.4 um pocket at the east end. The floorplan script derives the positions
 from the outline, with every pin column on an M4 track.
 
 Each trie hop runs from one channel to the next, 39.4 um east and up to
@@ -461,9 +489,9 @@ block                      256 x 160   100    2.4      105       2.6
 =========================  ==========  =====  =======  ========  =======
 
 All figures in this table are the plan's estimates, made for a core of
-256 x 160 um with a band 76 um high. The frozen core (262.33 x 162.00 um,
-band 78 um) is a few percent larger in each region, so its densities are a
-little lower. The wall carries the ten tall macros (28.9 mW) and about
+256 x 160 um with a band 76 um high. The release 1.1 core (252.88 x 162.00 um,
+band 78 um) is about as large in each region, so its densities are about
+the same. The wall carries the ten tall macros (28.9 mW) and about
 5 mW of logic in the channels. One trie pair with its channel is about
 6.3 mW over 39.4 x 84 um, or 1.9 W/mm2. The band carries the four short
 macros (11.4 mW), the vector registers, the clock tree and most of the

@@ -47,6 +47,13 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 35   2026-12-24  019bb97  fill step         +49.3     0       -6.9    0         0       n/a       `closure`_ (logging, stopped)
 36   2026-12-24  a22731f  GDS, sign-off     +46.2     0       +9.8    0         0       8,647     `closure`_ (base)
 37   2026-12-24  a22731f  GDS, sign-off     +51.8     0       +7.8    0         0       9,148     `closure`_ (logging)
+38   2026-12-24  23bc9cf  fill step         +49.5     0       +8.9    n/a       0       n/a       `outline 1.1`_ (trial)
+39   2026-12-24  acbc2fc  fill step         +49.5     0       +10.4   n/a       0       n/a       `outline 1.1`_ (trial)
+40   2026-12-24  acbc2fc  fill step         +17.7     0       +10.0   0         n/a     n/a       `outline 1.1`_ (base, killed)
+41   2026-12-24  acbc2fc  GDS, sign-off     +55.5     0       +10.4   0         0       9,047     `outline 1.1`_ (logging)
+42   2026-12-24  7c6b802  global route      n/a       n/a     n/a     n/a       n/a     n/a       `outline 1.1`_ (replay)
+43   2026-12-24  fb7b59d  detailed route    n/a       n/a     n/a     n/a       n/a     n/a       `outline 1.1`_ (base)
+44   2026-12-24  fb7b59d  detailed route    n/a       n/a     n/a     n/a       n/a     n/a       `outline 1.1`_ (logging)
 ===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
@@ -90,6 +97,17 @@ are the ECO's own view and the router's count after its re-route. Runs 36
 and 37 are the fill step of a22731f and every stage after it, then ``make
 signoff``, in the same clone brought forward, on that copy, with the same
 readings as runs 32 and 33.
+Runs 38 and 39 are trials of the fill step on copies of run 37's routed
+database (release 1.0's outline) and of run 38's result; their slack and
+hold are the ECO's own view, which one-corner sessions matched. Runs 40
+and 41 are one ``make signoff`` from an empty build folder at 4,696 sites,
+in a clean clone of 9d6a9a7 brought forward to acbc2fc before the fill
+step (no earlier stage's inputs changed). Run 40's fill step was killed by
+the kernel's out-of-memory killer in its hold round, and its figures are
+the ECO's view after its re-route, with the area of the database written
+then. Run 42 repeats run 32's base revision from synthesis to global
+routing. Runs 43 and 44 are one ``make signoff`` from an empty build
+folder at 4,683 sites, the release 1.1 candidate.
 Trials that started from another run's database (the
 ECO trials and the margin trial on run 7, the IR estimate on run 3) have no
 row of their own and are recorded with that run. n/a marks a figure that
@@ -100,3 +118,4 @@ the stage does not give.
 .. _logging revision placed: logging_placement.rst
 .. _first route: first_route.rst
 .. _closure: closure.rst
+.. _outline 1.1: outline_1_1.rst

@@ -17,64 +17,45 @@ revision (`IZOLA_RULE_LOG`).
 </p>
 
 The base revision (left, run 36) and the rule-logging revision (right, run
-37) in the frozen outline, drawn from the final databases by
+37) of release 1.0, drawn from the final databases by
 `flow/scripts/layout_picture.py` (`make picture`). The ten tall macros form
 the wall along the north edge, and the logic lives in the band along the
 south edge and in the channels between the macros.
 
 ## Status
 
-Release 1.0 is the build of a22731f's RTL, constraints and scripts, runs 36
-(base) and 37 (rule logging). The sign-off command passes both revisions
-(`signoff run --release`, below), but two targets of the requirements that
-the project's own checks measure are missed, so the design is not signed
-off at every target.
+Release 1.0 (a22731f, runs 36 and 37) is the released design. The sign-off
+command passes both revisions with `--release`, but both miss their
+utilization target (41.7% and 44.1% against 44% and 48%), so it is not
+signed off at every target.
 
-Runs 36 and 37 are one `make signoff` in a clean clone of a22731f. Its
-stages up to detailed routing were reused by their input hashes from runs
-32 and 33, one `make signoff` from an empty build folder on a new machine
-(see `runs/closure.rst`), and it ran the fill step with its ECO, the final
-stage, the whole sign-off, the own checks and the hand-off itself:
+Release 1.1 re-derives the outline from the closed design and is not made
+yet. At the plan's trial width of 4,696 sites the base revision read 44.4%
+and the logging revision 46.8% (runs 40 and 41), so the width was fixed at
+4,683 sites, the lower end of the locked window, where the logging
+revision is expected at about 47.0%, on the edge of its band. Its release
+run (runs 43 and 44, fb7b59d) was still running when this was written.
+The ECO now keeps hold at FF at 10 ps or more after its re-route (+10.4 ps
+in run 41), the floorplan check's chain band follows each revision's
+scan-flop count, and placement repeats to the byte (run 42). Run 41 also
+failed the port-register skew check (52.7 ps against 47.05 ps), which the
+release run must pass as well.
 
-    SIGNOFF FAIL izola_acl (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+| Release | Commit | Outline (core) | Runs | Verdicts |
+| --- | --- | --- | --- | --- |
+| 1.0 | a22731f | 4,858 sites, 262.332 x 162.00 um | 36, 37 | `--release` PASS in both; utilization missed in both |
+| 1.1 | fb7b59d (candidate) | 4,683 sites, 252.882 x 162.00 um | 43, 44 (running) | not made |
 
-The base revision failed only its record. Its setup at SS had risen to
-+46.2 ps, beyond the 2% of the period that the record allows around the
-+16.9 ps of runs 30 and 31. The record was renewed from run 36's
-databases with `signoff run --record` (28 passed), and `signoff run
---release` then passed both configurations on the databases of runs 36 and
-37:
-
-    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-
-Utilization is 41.7% in the base revision against 44% and 44.1% in the
-logging revision against 48%, each to be met within one point. The outline
-was frozen from run 7's routed cell area, and closure has since needed
-fewer cells, which are not padded. The logging revision's 16 scan chains
-hold 685 and 686 flops, outside the floorplan check's band of 540 to 660
-flops. That band comes from the plan's chains of about 600 flops for the
-base revision, and the logging revision keeps the same 16 scan ports. Both
-are listed in `signoff/pending` and in the release note
-(`doc/release.rst`) with their figures and causes.
-
-The hand-off views of both revisions were built from runs 36 and 37 by the
-same `make signoff`. Their ports agree in every view, the project's pin
-comparison finds the 1,065 pins of the two revisions alike, and both checks
-failed as they should on the damaged copies of their tests. Hold at FF is
-+9.8 ps in the base revision and +7.8 ps in the logging revision, which
-pass sign-off but leave the logging revision under the 10 ps that the
-block means to keep for flat timing at the top (see
-`doc/integration.rst`).
+The release note (`doc/release.rst`) gives each release's verdicts, own
+checks and open items, and `runs/index.rst` the runs and their records.
 
 ## Targets and results
 
-All figures come from runs 36 and 37 (see `runs/index.rst`). Sign-off
-figures are those of `signoff run signoff/NAME.toml` in that `make
-signoff`, and the rest come from the project's own checks in the same run.
-Targets are those of the requirements, and limits that the requirements
-leave to sign-off are marked as sign-off limits.
+The figures are release 1.0's, from runs 36 and 37 in its outline.
+Sign-off figures are those of `signoff run signoff/NAME.toml` in that
+`make signoff`, and the rest come from the project's own checks in the same
+run. Limits that the requirements leave to sign-off are marked as sign-off
+limits.
 
 | Target | Requirement | Base, run 36 | Logging, run 37 |
 | --- | --- | --- | --- |
@@ -97,19 +78,6 @@ leave to sign-off are marked as sign-off limits.
 | Coverage | 90% of lines and branches (sign-off limits) | 100% (222 lines), 100% (89 branches) | 100% (263 lines), 100% (101 branches) |
 | Scan | 16 chains, full scan | 16 chains of 643 and 644 flops shift end to end (1,055 bits, 0 mismatches) | 16 chains of 685 and 686 flops shift end to end (1,054 bits, 0 mismatches), outside the floorplan check's band |
 
-The IR drop is taken with the bumps of each rail on a 50 um pitch, each a
-16 um pad over three VDD or two VSS straps of the M9 mesh
-(`flow/scripts/bump_sources.py`). The SRAM timing and power rest on the
-typical-only fakeram views and are estimates. Each macro is counted at the
-requirements' read power or more. The kit's views give 2.86 mW a macro at
-1.0627 GHz, and `power.macro_mw` adds 0.14 mW to each rule map to reach its
-3.0 mW. The integration notes (`doc/integration.rst`) give what the block
-leaves to the chip.
-
-The outline frozen at RTL freeze is a core of 262.33 by 162.00 um (die
-266.65 by 166.32 um, 44,350 um2), derived in the specification from run 7's
-routed cell area.
-
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off, which
@@ -117,33 +85,38 @@ judges everything it measures), OpenROAD-flow-scripts with the ASAP7
 platform in `$FLOW_HOME`, Yosys with `read_slang`, OpenROAD, Verilator 5,
 Icarus Verilog, Python 3 with pytest, and KLayout.
 
-## Test
+## Build and test
 
 CI runs `make ci`: the reference model's tests, `signoff run
 signoff/izola_acl.toml --only lock,design,bench,coverage,mutants`, the
 logging revision's bench, the four-state run of the RTL, the tests of the
 SLVT share and four-state checks on good and bad inputs
-(`tests/test_checks.sh`), the flow through placement, `signoff run --early` on the placed database, and the project's
-floorplan check (a miss passes CI only while `signoff/pending` lists it).
+(`tests/test_checks.sh`), the flow through placement, `signoff run --early`
+on the placed database, and the floorplan check (a miss passes CI only
+while `signoff/pending` lists it). CI (`.ci/run`) passed with an empty HOME in about 12 minutes on a fresh
+clone of fb7b59d, at low priority beside runs 41 and 43.
 
 `make signoff` rebuilds both revisions from synthesis to GDS side by side,
 runs the whole sign-off and the project's own checks (`make own-checks`) on
-each: the floorplan check, utilization by the specification's definition,
-SLVT share, setup and hold checks on every scan flop in shift mode (and
-the same check failing on a copy of the shift SDC that holds `scan_en` at
-1), clock
-skew and insertion delay at the port registers at SS and FF, a scan shift
-simulation through all 16 chains, and the four-state run of the RTL and the
-netlist. It then builds the hand-off views with their port check, the pin
-comparison of the two revisions, the tests of both checks on damaged copies
-of the views, the pin table and the port budget table (`make hand-off`).
-In runs 32 and 33, on the 15 cores of the present machine, synthesis to
-detailed routing took 66 minutes for both revisions side by side, the fill
-step with its ECO 35 to 40 minutes, and each sign-off run 10 to 20
-minutes. CI (`.ci/run`) ran to its end with every step passing in 12
-minutes on a fresh clone of bbcee49 (release 1.0's scripts with its
-documents) with an empty HOME, and in 10 minutes on d7fad3b at low priority
-beside the detailed routes of runs 32 and 33.
+each, and then builds the hand-off views with their port check, the pin
+comparison of the two revisions, the tests of both checks on damaged
+copies, the pin table and the port budget table (`make hand-off`). The own
+checks are the floorplan check (with its test on copies with an
+unbalanced chain and a flop off its chain), utilization, SLVT share, shift
+timing on every scan flop (with its test on a shift SDC that holds
+`scan_en`), clock skew at the port registers, a scan shift simulation
+through all 16 chains, and the four-state run of the RTL and the netlist.
+Stages are redone when the content of their inputs changes. On the 15 cores of the present machine,
+one `make signoff` took about 75 minutes from synthesis to the start of
+the fill step (runs 40 and 41), and the fill step with the ECO and its hold
+round about 80 minutes with the other runs beside it. Synthesis, floorplan
+and placement repeat to the byte at the flow's thread counts (run 42); the
+clock tree and global routing matched in everything but net ids before the
+placement fix and were not repeated after it, and detailed routing and the
+ECO were not repeated.
+
+A release is built from its commit: `git checkout a22731f && make signoff`
+gives release 1.0 in its own outline.
 
 ## Layout of the repository
 
@@ -152,14 +125,14 @@ beside the detailed routes of runs 32 and 33.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking bench, SRAM behaviour models, kit cell models for our own simulations |
 | `model/` | the Python reference model, table builders and case generators |
-| `tests/cases/` | bench cases, generated by `model/gen_cases.py` and `model/gen_log_cases.py` |
-| `tests/` | tests of the project's checks on bad inputs: damaged copies of the views, netlists over the SLVT limit, RTL without a reset term, a shift SDC that holds `scan_en` |
-| `tools/` | generators of the pin table and the port budget table in `doc/` |
+| `tests/cases/` | bench cases, generated by `model/gen_cases.py` and `model/gen_log_cases.py`, and bad inputs for the tests of our checks |
+| `tests/` | tests of the project's checks on bad inputs |
+| `tools/` | generators of the pin table and the port budget table in `doc/`, and the pin moves between two abstracts |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | ORFS configuration and the floorplan, power grid, scan and placement hooks |
+| `flow/` | ORFS configuration and the floorplan, power grid, scan, placement and ECO hooks |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits, open items |
 | `designs/` | design descriptions for sign-off |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release note |
 | `runs/` | table of runs and their records, and the sign-off record (`runs/signoff.csv`) |
 | `.ci/` | the CI entry (`.ci/run`) |
