@@ -61,9 +61,9 @@ Open items of 1.1
   the new outline moves the die and core area by 3.5% and 3.6%, so the
   record check will fail until ``signoff run --record`` is taken after a
   release run that passes everything else.
-* Utilization of the logging revision is expected at 47.0%, on the lower
-  edge of its band. A result under 47% leaves no width in the locked window
-  that reaches it.
+* Utilization: after the ECO of the release run the base revision reads
+  44.6% and the logging revision 47.2% (runs 43 and 44); the own check on
+  the final databases has not run yet.
 * Port-register skew: the own check failed in run 41 at 4,696 sites
   (52.7 ps at SS). In run 44 at 4,683 sites the clock tree database reads
   33.5 ps with placement parasitics, but the routed figure is not known yet.

@@ -142,8 +142,13 @@ kernel's out-of-memory killer: the two fill steps (15 GB each) ran beside
 the two detailed routes of runs 43 and 44 (12 to 13 GB each) on 47 GB. Run
 40 therefore has no sign-off. Its area comes from the database that the
 fill step wrote before the hold round, 8,761 um2 or 44.4%. The setup of
-+17.7 ps is 29 ps under release 1.0's base revision and was not looked
-into.
++17.7 ps is 29 ps under release 1.0's base revision. A one-corner SS
+session on that database and its extraction read the same +17.7 ps, from
+``u_vector_pipe.gen_stage[3].u_stage.valid`` through the stage's enable
+tree (a NAND2x1 with 14 loads at 130 ps of slew, then BUFx24 buffers, the
+last with 73 loads) to
+``u_vector_pipe.gen_stage[4].u_stage.gen_slice[1].slice_data[53]``. Why
+this tree is slower in the smaller outline was not looked into.
 
 In the logging revision the re-route left +8.6 ps, and the hold round
 brought it to +10.4 ps with one delay cell (``[INFO FLW-0899] The hold
@@ -202,8 +207,8 @@ after its floorplan stage (the feed points, the same as at 4,696 sites,
 which no stage reads). It carries the ECO's hold round and the repeatable
 placement.
 
-Utilization by the specification's definition on its early stages, with
-the port-register check on the clock tree database (placement parasitics,
+Utilization by the specification's definition up to routing, with the
+port-register check on the clock tree database (placement parasitics,
 SS):
 
 ===============  =================  =================
@@ -211,8 +216,23 @@ Stage            Base, run 43       Logging, run 44
 ===============  =================  =================
 placement        7,756 um2 (39.5%)  8,229 um2 (41.9%)
 clock tree       8,633 um2 (44.0%)  9,157 um2 (46.7%)
+routing          8,700 um2 (44.3%)  9,208 um2 (46.9%)
+after the ECO    8,762 um2 (44.6%)  9,264 um2 (47.2%)
 port registers   26.3 ps            33.5 ps
 ===============  =================  =================
 
 In run 44 the egress stage's registers sit at the east edge after the
-clock tree (x = 248 to 253 um), unlike run 41's slice 2. At 17:10 both were in detailed routing, and the run goes on past this record.
+clock tree (x = 248 to 253 um), unlike run 41's slice 2. The routed designs
+read setup +13.7 ps (base) and +22.1 ps (logging) in the ECO's view before
+its repairs. The re-route left hold at FF at +1.9 ps (base) and +7.0 ps
+(logging), and the hold round mended 3 and 7 pins and brought both to
++10.4 and +10.5 ps, with setup +18.2 and +22.3 ps (the ECO's view)::
+
+    After the hold round: setup WNS 18.2 ps, TNS 0.0 ps, hold WNS 10.4 ps, TNS 0.0 ps
+    After the hold round: setup WNS 22.3 ps, TNS 0.0 ps, hold WNS 10.5 ps, TNS 0.0 ps
+
+After the ECO both revisions are inside their utilization bands, 44.6% and
+47.2%. At 18:25 the run had finished the fill step and was in the final
+stage, and its sign-off, own checks and hand-off had not run. The record
+will fail on the die and core area, which the new outline moves by more
+than 2%.

@@ -33,8 +33,11 @@ Release 1.1 re-derives the outline from the closed design and is not made
 yet. At the plan's trial width of 4,696 sites the base revision read 44.4%
 and the logging revision 46.8% (runs 40 and 41), so the width was fixed at
 4,683 sites, the lower end of the locked window, where the logging
-revision is expected at about 47.0%, on the edge of its band. Its release
-run (runs 43 and 44, fb7b59d) was still running when this was written.
+revision is expected at about 47.0%, on the edge of its band. In its
+release run (runs 43 and 44, fb7b59d) both revisions read inside their
+bands after the ECO, 44.6% and 47.2%, with hold at FF +10.4 and +10.5 ps in
+the ECO's view; its sign-off and own checks had not run when this was
+written.
 The ECO now keeps hold at FF at 10 ps or more after its re-route (+10.4 ps
 in run 41), the floorplan check's chain band follows each revision's
 scan-flop count, and placement repeats to the byte (run 42). Run 41 also
