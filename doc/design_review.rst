@@ -248,11 +248,10 @@ in the plan and in Izola-ACL specification, Outline.
        together, and both are signed off and handed over again. Release
        1.0 stays buildable from a22731f, and the integration notes say
        which outline and abstract go with which release.
-     - Pin comparison of the two 1.1 revisions and of 1.1's abstract with
-       1.0's, in the hand-off of the release run (runs 43 and 44, not yet
-       run). On the placed databases the 513 east pins of both revisions
-       moved 9.45 um west and no other pin moved (Izola-ACL integration
-       notes, Outlines and releases).
+     - The hand-off of runs 43 and 44 found the two 1.1 revisions' 1,065
+       pins alike. ``tools/pin_moves.py`` on the 1.0 and 1.1 abstracts found
+       the 513 east pins of both revisions moved 9.45 um west and no other
+       pin moved (Izola-ACL integration notes, Outlines and releases).
    * - 13
      - At 4,696 sites the base revision may grow only 0.6% before it
        passes 45%, and the logging revision may shrink only 0.6% before
@@ -266,16 +265,15 @@ in the plan and in Izola-ACL specification, Outline.
      - Utilization after the ECO at 4,696 sites: 44.4% base (run 40) and
        46.8% logging (run 41), so the logging revision fell under its
        band there. The width was fixed at 4,683 sites, the window's lower
-       end, where about 47.0% is expected. The release run's own check
-       (runs 43 and 44) has not run yet.
+       end, and the release run read 44.6% (run 43) and 47.2% (run 44).
    * - 14
      - The 1.1 die is 1.546 to 1.555:1 across the window, under the
        requirements' "about 1.6:1" at its lower end.
      - minor
      - The die ratio is quoted, and widths of 4,695 sites or more are
        preferred where the areas allow.
-     - The floorplan check reads the die ratio (1.546:1 at 4,683 sites)
-       against 1.54 to 1.65. The areas leave no width of 4,695 sites or
+     - The floorplan check reads the die ratio (1.546:1 at 4,683 sites,
+       runs 43 and 44) against 1.54 to 1.65. The areas leave no width of 4,695 sites or
        more where the logging revision reaches 47%.
    * - 15
      - The first die-area goal (42,770 to 43,015 um2) also passed 4,709
@@ -283,5 +281,5 @@ in the plan and in Izola-ACL specification, Outline.
      - minor
      - The goal is the whole-site window, 4,683 to 4,708 sites or
        42,777 to 43,003 um2.
-     - The die-area goal of the locked limits (42,777 to 43,003 um2). The
-       4,683-site die is 42,777.8 um2.
+     - The die-area goal of the locked limits (42,777 to 43,003 um2)
+       passed in runs 43 and 44 with 42,778 um2.

@@ -62,8 +62,8 @@ Release  Commit   Core                                  Die
 Release 1.1 takes 9.45 um (175 sites) out of the strip east of the macro
 wall. The west and south pins keep their positions, and the east pins keep
 their y positions and order and move west with the edge.
-Measured on the placed databases of the 1.1 release run (runs 43 and 44)
-against release 1.0's (runs 36 and 37), the same in both revisions:
+``tools/pin_moves.py`` on the abstracts of the two releases (runs 36 and 37
+against runs 43 and 44) gives the same moves in both revisions:
 
 ==========  ====  ===============  ===============
 Edge        Pins  Moved in x (um)  Moved in y (um)
@@ -73,10 +73,8 @@ south       37    0                0
 east        513   -9.45            0
 ==========  ====  ===============  ===============
 
-Release 1.1 is not made yet (Izola-ACL release notes, Release 1.1). Its
-hand-off will compare the two releases' abstracts with
-``tools/pin_moves.py`` and its two revisions with ``checks/pin_compare.py``.
-Until then, a chip takes release 1.0's abstract and views.
+The two 1.1 revisions are pin-identical, 1,065 pins alike by
+``checks/pin_compare.py`` in the hand-off of runs 43 and 44.
 
 Clocks and modes
 ----------------
@@ -387,7 +385,9 @@ hold inside the block a few ps worse than the block alone. The ECO aims at
 ended under the 10 ps that the block means to keep. For release 1.1 the ECO
 gives every pin still under 10 ps after its re-route a delay cell of its
 own and routes only those nets again; in the 4,696-site trial of the
-logging revision (run 41) that took hold at FF from +8.6 to +10.4 ps.
+logging revision (run 41) that took hold at FF from +8.6 to +10.4 ps, and
+release 1.1 reads +11.5 ps (base, run 43) and +10.5 ps (logging, run 44)
+at sign-off.
 
 Pins
 ----

@@ -6,9 +6,27 @@ Release 1.1
 
 Release 1.1 gives both revisions one smaller outline, re-derived from the
 closed design, so that both read within one point of their utilization
-targets. It is not made yet: its ``make signoff`` from an empty build folder
-(runs 43 and 44, commit fb7b59d) was still running when these notes were
-last written, and release 1.0 stays the released design.
+targets. It is the build of fb7b59d, runs 43 (base) and 44 (rule logging):
+one ``make signoff`` from an empty build folder in a clean clone of
+fc77460, brought forward to fb7b59d after its floorplan stage (the
+sign-off feed points, which no stage reads).
+
+.. code-block:: text
+
+    SIGNOFF FAIL izola_acl (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record failed only on the core and die area and on setup slack, which
+the new outline moved by more than 2%. Every other sign-off check and every
+own check passed in both revisions, utilization at 44.6% (base) and 47.2%
+(logging). ``signoff run --record`` then renewed ``runs/signoff.csv`` from
+the databases of runs 43 and 44 (28 passed each), and ``signoff run
+--release`` passed both on the same databases:
+
+.. code-block:: text
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 What changes from 1.0, and why:
 
@@ -52,23 +70,55 @@ ECO's view, setup +17.7 ps and hold +10.0 ps, and its fill step was then
 killed for lack of memory, so it has no sign-off. Izola-ACL runs, Release
 1.1 outline, gives the figures.
 
+Own checks of 1.1
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Own check
+     - Base, run 43
+     - Logging, run 44
+   * - Floorplan check and its test
+     - pass (643 and 644 flops a chain)
+     - pass (685 and 686 flops a chain)
+   * - Utilization
+     - 44.6% against 44%
+     - 47.2% against 48%
+   * - SLVT share (at most 32%)
+     - 11.0%
+     - 12.8%
+   * - Shift timing and its test
+     - pass
+     - pass
+   * - Port registers, skew SS / FF (at most 47.05 ps)
+     - 30.0 / 21.1 ps
+     - 39.3 / 29.3 ps
+   * - Scan shift through 16 chains
+     - 1,055 bits, 0 mismatches
+     - 1,054 bits, 0 mismatches
+   * - Four-state run, RTL and netlist
+     - pass
+     - pass
+   * - Views check, pin comparison and their tests
+     - pass (1,065 pins alike)
+     - pass (1,065 pins alike)
+
 Open items of 1.1
 ~~~~~~~~~~~~~~~~~
 
-* Release run: runs 43 and 44 must end with ``SIGNOFF PASS`` in both
-  revisions and every own check passing, then ``signoff run --release``.
-  The record (``runs/signoff.csv``) still holds release 1.0's figures, and
-  the new outline moves the die and core area by 3.5% and 3.6%, so the
-  record check will fail until ``signoff run --record`` is taken after a
-  release run that passes everything else.
-* Utilization: after the ECO of the release run the base revision reads
-  44.6% and the logging revision 47.2% (runs 43 and 44); the own check on
-  the final databases has not run yet.
-* Port-register skew: the own check failed in run 41 at 4,696 sites
-  (52.7 ps at SS). In run 44 at 4,683 sites the clock tree database reads
-  33.5 ps with placement parasitics, but the routed figure is not known yet.
-* The hand-off views of 1.1, the comparison of its two revisions' pins and
-  the comparison of its abstract with 1.0's come from the release run.
+* The logging revision sits 0.2 point inside its utilization band, and the
+  die is 1.546:1, under the 1.55:1 that the plan prefers. No width in the
+  locked window does better for both.
+* Setup fell to +18.2 and +22.3 ps (from +46.2 and +51.8 ps in 1.0), and
+  the clock-pin slew rose to 54.8 and 52.3 ps. Both pass; neither was
+  looked into.
+* The ECO prints OpenSTA's incremental worst slack after its hold repair,
+  which can be stale (-1,088.5 ps in run 40, a figure with no path behind
+  it). No repair decides on it.
+* Detailed routing and the ECO were not repeated, so only synthesis to
+  placement is shown to repeat to the byte.
 
 Release 1.0
 -----------

@@ -16,70 +16,77 @@ revision (`IZOLA_RULE_LOG`).
 <img src="doc/images/izola_acl_log_routed.png" width="49%" alt="Routed rule-logging revision in the same outline">
 </p>
 
-The base revision (left, run 36) and the rule-logging revision (right, run
-37) of release 1.0, drawn from the final databases by
+The base revision (left, run 43) and the rule-logging revision (right, run
+44) of release 1.1, drawn from the final databases by
 `flow/scripts/layout_picture.py` (`make picture`). The ten tall macros form
 the wall along the north edge, and the logic lives in the band along the
 south edge and in the channels between the macros.
 
 ## Status
 
-Release 1.0 (a22731f, runs 36 and 37) is the released design. The sign-off
-command passes both revisions with `--release`, but both miss their
-utilization target (41.7% and 44.1% against 44% and 48%), so it is not
-signed off at every target.
+Release 1.1 is the build of fb7b59d, runs 43 (base) and 44 (rule logging):
+one `make signoff` from an empty build folder in a core of 4,683 sites
+(252.882 x 162.00 um), re-derived from the closed design. Both revisions
+pass every check of the sign-off command but the record, which the new
+outline moves by construction, and every own check, utilization included:
 
-Release 1.1 re-derives the outline from the closed design and is not made
-yet. At the plan's trial width of 4,696 sites the base revision read 44.4%
-and the logging revision 46.8% (runs 40 and 41), so the width was fixed at
-4,683 sites, the lower end of the locked window, where the logging
-revision is expected at about 47.0%, on the edge of its band. In its
-release run (runs 43 and 44, fb7b59d) both revisions read inside their
-bands after the ECO, 44.6% and 47.2%, with hold at FF +10.4 and +10.5 ps in
-the ECO's view; its sign-off and own checks had not run when this was
-written.
-The ECO now keeps hold at FF at 10 ps or more after its re-route (+10.4 ps
-in run 41), the floorplan check's chain band follows each revision's
-scan-flop count, and placement repeats to the byte (run 42). Run 41 also
-failed the port-register skew check (52.7 ps against 47.05 ps), which the
-release run must pass as well.
+    SIGNOFF FAIL izola_acl (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record failed on the core and die area and on setup slack, which the
+smaller outline moved by more than its 2%. With every other check passing,
+`signoff run --record` renewed `runs/signoff.csv` from runs 43 and 44 (28
+passed each), and `signoff run --release` then passed both on the same
+databases:
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 | Release | Commit | Outline (core) | Runs | Verdicts |
 | --- | --- | --- | --- | --- |
 | 1.0 | a22731f | 4,858 sites, 262.332 x 162.00 um | 36, 37 | `--release` PASS in both; utilization missed in both |
-| 1.1 | fb7b59d (candidate) | 4,683 sites, 252.882 x 162.00 um | 43, 44 (running) | not made |
+| 1.1 | fb7b59d | 4,683 sites, 252.882 x 162.00 um | 43, 44 | `make signoff` FAIL on the record only; after `--record`, `--release` PASS in both; every own check passes |
 
 The release note (`doc/release.rst`) gives each release's verdicts, own
 checks and open items, and `runs/index.rst` the runs and their records.
+The two releases have different outlines: a chip takes both revisions from
+one release (`doc/integration.rst`).
 
 ## Targets and results
 
-The figures are release 1.0's, from runs 36 and 37 in its outline.
-Sign-off figures are those of `signoff run signoff/NAME.toml` in that
-`make signoff`, and the rest come from the project's own checks in the same
-run. Limits that the requirements leave to sign-off are marked as sign-off
-limits.
+All figures come from runs 43 and 44 at fb7b59d. Sign-off figures are those
+of `signoff run signoff/NAME.toml` in that `make signoff`, and the rest
+come from the project's own checks in the same run. Limits that the
+requirements leave to sign-off are marked as sign-off limits.
 
-| Target | Requirement | Base, run 36 | Logging, run 37 |
+| Target | Requirement | Base, run 43 | Logging, run 44 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | FAIL on its record only, 28 checks; after `--record`, `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 29 |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +46.2 ps | +51.8 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +19.0 ps at SS, +9.8 ps at FF | +30.0 ps at SS, +7.8 ps at FF |
-| Shift mode at 100 MHz | slack >= 0 | setup +7,986 ps at SS, hold +9.8 ps at FF | setup +8,417 ps at SS, hold +7.8 ps at FF |
-| Clock-pin slew at TT | at most 60 ps (sign-off limit) | 42.6 ps | 48.3 ps |
-| Slew and capacitance | Liberty's limits (sign-off) | 0 pins over (worst slew 269 ps at SS, 229 ps at FF) | 0 pins over (worst slew 253 ps at SS, 224 ps at FF) |
-| Port-register skew | 5% of the period, 47.05 ps (sign-off limit) | 39.8 ps at SS; own check 26.1 ps SS, 25.4 ps FF | 38.4 ps at SS; own check 31.6 ps SS, 22.5 ps FF |
+| Sign-off verdict | SIGNOFF PASS | FAIL on its record only, 28 checks; after `--record`, `--release` PASS, 29 | FAIL on its record only, 28 checks; after `--record`, `--release` PASS, 29 |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +18.2 ps | +22.3 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.3 ps at SS, +11.5 ps at FF | +28.8 ps at SS, +10.5 ps at FF |
+| Shift mode at 100 MHz | slack >= 0 | setup +8,197 ps at SS, hold +11.5 ps at FF | setup +8,357 ps at SS, hold +10.5 ps at FF |
+| Clock-pin slew at TT | at most 60 ps (sign-off limit) | 54.8 ps | 52.3 ps |
+| Slew and capacitance | Liberty's limits (sign-off) | 0 pins over (worst slew 259 ps at SS, 250 ps at FF) | 0 pins over (worst slew 261 ps at SS, 248 ps at FF) |
+| Port-register skew | 5% of the period, 47.05 ps (sign-off limit) | 15.9 ps at SS; own check 30.0 ps SS, 21.1 ps FF | 39.8 ps at SS; own check 39.3 ps SS, 29.3 ps FF |
 | Throughput | 1.06 G lookups/s | 1,000 lookups per 1,000 cycles, 1,062.7 M/s | 1,062.7 M/s |
 | Latency | at most 14 cycles, equal for every slot | 12 cycles for every slot | 12 cycles |
 | Cells at synthesis | about 50,000 (logging about 54,000), estimates | 49,536 (14 macros aside) | 52,535 |
-| Utilization (cells over the core less the macros) | 44% (logging about 48%), within one point | 41.7%: missed | 44.1%: missed |
-| SLVT share | at most 32% of instances | 10.9% | 12.6% |
-| Static IR drop | 2% per rail | 1.13% | 0.98% |
-| Power in the workload at TT | no limit (plan: about 100 mW, estimate) | 81.1 mW, macros 43.2 mW | 82.0 mW, macros 43.2 mW |
+| Utilization (cells over the core less the macros) | 44% (logging about 48%), within one point | 44.6% (8,762 um2) | 47.2% (9,264 um2) |
+| SLVT share | at most 32% of instances | 11.0% | 12.8% |
+| Static IR drop | 2% per rail | 1.08% | 0.94% |
+| Power in the workload at TT | no limit (plan: about 100 mW, estimate) | 81.4 mW | 81.5 mW |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0, pass, pass |
-| Mutants caught | at least 85%, 70% in control (sign-off limits) | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Coverage | 90% of lines and branches (sign-off limits) | 100% (222 lines), 100% (89 branches) | 100% (263 lines), 100% (101 branches) |
-| Scan | 16 chains, full scan | 16 chains of 643 and 644 flops shift end to end (1,055 bits, 0 mismatches) | 16 chains of 685 and 686 flops shift end to end (1,054 bits, 0 mismatches), outside the floorplan check's band |
+| Mutants caught | at least 85%, 70% in control (sign-off limits) | 100%, 100% | 100%, 100% |
+| Coverage | 90% of lines and branches (sign-off limits) | 100%, 100% | 100%, 100% |
+| Scan | 16 chains, full scan | 16 chains of 643 and 644 flops shift end to end (1,055 bits, 0 mismatches) | 16 chains of 685 and 686 flops (1,054 bits, 0 mismatches) |
+
+The die is 257.202 x 166.32 um (42,778 um2, 1.546:1), a little under the
+plan's preferred 1.55:1: no width of 4,695 sites or more keeps the logging
+revision at 47% (Izola-ACL specification, Outline). The logging revision
+sits 0.2 point inside its band. The IR drop is taken with the bumps of each
+rail on a 50 um pitch, each a 16 um pad over M9 straps
+(`flow/scripts/bump_sources.py`), in release 1.0's bump map. The SRAM
+timing and power rest on the typical-only fakeram views and are estimates.
 
 ## Tools
 
@@ -111,8 +118,9 @@ timing on every scan flop (with its test on a shift SDC that holds
 through all 16 chains, and the four-state run of the RTL and the netlist.
 Stages are redone when the content of their inputs changes. On the 15 cores of the present machine,
 one `make signoff` took about 75 minutes from synthesis to the start of
-the fill step (runs 40 and 41), and the fill step with the ECO and its hold
-round about 80 minutes with the other runs beside it. Synthesis, floorplan
+the fill step (runs 40 and 41), the fill step with the ECO and its hold
+round about 80 minutes with other runs beside it, and sign-off, own checks
+and hand-off about 40 minutes (runs 43 and 44). Synthesis, floorplan
 and placement repeat to the byte at the flow's thread counts (run 42); the
 clock tree and global routing matched in everything but net ids before the
 placement fix and were not repeated after it, and detailed routing and the
