@@ -237,6 +237,7 @@ ci: model
 	$(SIGNOFF) run signoff/izola_acl_log.toml --only lock,design,bench --out build/signoff/ci_function_log
 	$(PYTHON) checks/xprop.py rtl
 	tests/test_checks.sh
+	tests/test_stage_compare.sh
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory floorplan-check-ci
 
