@@ -56,7 +56,7 @@ revision, and release 1.0 stays buildable from its commit.
 Release  Commit   Core                                  Die
 =======  =======  ====================================  ====================================
 1.0      a22731f  4,858 sites, 262.332 x 162.00 um      266.652 x 166.32 um (1.60:1)
-1.1      fb7b59d  4,683 sites, 252.882 x 162.00 um      257.202 x 166.32 um (1.546:1)
+1.1      f97a3a4  4,683 sites, 252.882 x 162.00 um      257.202 x 166.32 um (1.546:1)
 =======  =======  ====================================  ====================================
 
 Release 1.1 takes 9.45 um (175 sites) out of the strip east of the macro
@@ -74,7 +74,9 @@ east        513   -9.45            0
 ==========  ====  ===============  ===============
 
 The two 1.1 revisions are pin-identical, 1,065 pins alike by
-``checks/pin_compare.py`` in the hand-off of runs 43 and 44.
+``checks/pin_compare.py`` in the hand-off of runs 43 and 44 and again in
+that of the release build, runs 45 and 46, whose views are the same files
+as runs 43 and 44's (SPEF and GDS dates aside).
 
 Clocks and modes
 ----------------

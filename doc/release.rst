@@ -6,27 +6,33 @@ Release 1.1
 
 Release 1.1 gives both revisions one smaller outline, re-derived from the
 closed design, so that both read within one point of their utilization
-targets. It is the build of fb7b59d, runs 43 (base) and 44 (rule logging):
-one ``make signoff`` from an empty build folder in a clean clone of
-fc77460, brought forward to fb7b59d after its floorplan stage (the
-sign-off feed points, which no stage reads).
-
-.. code-block:: text
-
-    SIGNOFF FAIL izola_acl (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The record failed only on the core and die area and on setup slack, which
-the new outline moved by more than 2%. Every other sign-off check and every
-own check passed in both revisions, utilization at 44.6% (base) and 47.2%
-(logging). ``signoff run --record`` then renewed ``runs/signoff.csv`` from
-the databases of runs 43 and 44 (28 passed each), and ``signoff run
---release`` passed both on the same databases:
+targets. It is the build of f97a3a4, runs 45 (base) and 46 (rule logging):
+one ``make signoff`` from a clean checkout in an empty build folder, with
+the flow's thread counts pinned (4, and 7 for routing and the fill step).
 
 .. code-block:: text
 
     SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed in both revisions, utilization at 44.6% (base) and
+47.2% (logging). ``signoff run --release`` then passed both on the same
+databases:
+
+.. code-block:: text
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record in ``runs/signoff.csv`` comes from runs 43 and 44, the first
+``make signoff`` at this width (fb7b59d, the same stage inputs). That run
+failed only the record, which still held 1.0's figures, on the core and
+die area and on setup slack, which the new outline moved by more than 2%;
+every other check and every own check passed, so ``signoff run --record``
+renewed the record from its databases (28 passed each). Runs 45 and 46
+repeat runs 43 and 44: every stage's results but the global route
+database's binary layout, the views and all sign-off figures but the
+simulation's run time are the same (Izola-ACL runs, Release 1.1 outline).
 
 What changes from 1.0, and why:
 
@@ -78,8 +84,8 @@ Own checks of 1.1
    :widths: 34 33 33
 
    * - Own check
-     - Base, run 43
-     - Logging, run 44
+     - Base, run 45
+     - Logging, run 46
    * - Floorplan check and its test
      - pass (643 and 644 flops a chain)
      - pass (685 and 686 flops a chain)
@@ -112,13 +118,15 @@ Open items of 1.1
   die is 1.546:1, under the 1.55:1 that the plan prefers. No width in the
   locked window does better for both.
 * Setup fell to +18.2 and +22.3 ps (from +46.2 and +51.8 ps in 1.0), and
-  the clock-pin slew rose to 54.8 and 52.3 ps. Both pass; neither was
-  looked into.
+  the clock-pin slew rose to 54.8 and 52.3 ps. Both pass. The base
+  revision's worst path was read (a load-select buffer tree that dips into
+  the south band and ends on a NOR2x1 driving 8.7 fF); nothing was changed,
+  and the logging revision's path and the clock slew were not looked into.
 * The ECO prints OpenSTA's incremental worst slack after its hold repair,
   which can be stale (-1,088.5 ps in run 40, a figure with no path behind
   it). No repair decides on it.
-* Detailed routing and the ECO were not repeated, so only synthesis to
-  placement is shown to repeat to the byte.
+* The flow repeats exactly only at its pinned thread counts on this
+  machine; other thread counts were not tried.
 
 Release 1.0
 -----------

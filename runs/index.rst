@@ -54,6 +54,8 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 42   2026-12-24  7c6b802  global route      n/a       n/a     n/a     n/a       n/a     n/a       `outline 1.1`_ (replay)
 43   2026-12-24  fb7b59d  GDS, sign-off     +18.2     0       +11.5   0         0       8,578     `outline 1.1`_ (base)
 44   2026-12-24  fb7b59d  GDS, sign-off     +22.3     0       +10.5   0         0       9,080     `outline 1.1`_ (logging)
+45   2026-12-24  f97a3a4  GDS, sign-off     +18.2     0       +11.5   0         0       8,578     `outline 1.1`_ (base, release)
+46   2026-12-24  f97a3a4  GDS, sign-off     +22.3     0       +10.5   0         0       9,080     `outline 1.1`_ (logging, release)
 ===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
@@ -107,7 +109,10 @@ the kernel's out-of-memory killer in its hold round, and its figures are
 the ECO's view after its re-route, with the area of the database written
 then. Run 42 repeats run 32's base revision from synthesis to global
 routing. Runs 43 and 44 are one ``make signoff`` from an empty build
-folder at 4,683 sites, release 1.1, with sign-off's readings.
+folder at 4,683 sites, with sign-off's readings. Runs 45 and 46 are one
+``make signoff`` from a clean checkout of f97a3a4 in an empty build
+folder, release 1.1, with sign-off's readings, which equal runs 43 and
+44's (``Release make signoff`` in the record gives the comparison).
 Trials that started from another run's database (the
 ECO trials and the margin trial on run 7, the IR estimate on run 3) have no
 row of their own and are recorded with that run. n/a marks a figure that

@@ -289,3 +289,60 @@ rows were merged. ``signoff run --release`` then gave::
 
     SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release make signoff (runs 45 and 46)
+-------------------------------------
+
+Runs 45 (base) and 46 (logging) are one ``make signoff`` from a clean
+checkout of f97a3a4 in an empty build folder, with nothing else running on
+the machine: 20:07 to 22:52, 2 h 45 min (synthesis to the start of the
+fill step 74 minutes, the fill step with the ECO and its hold round 63,
+sign-off and own checks 24, hand-off 3). The record now holds runs 43 and
+44's figures. Sign-off::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed in both revisions, with the same readings as runs 43
+and 44: utilization 44.6% (8,762 um2) and 47.2% (9,264 um2), SLVT share
+11.0% and 12.8%, port registers 30.0 / 21.1 ps and 39.3 / 29.3 ps (SS /
+FF), scan shift 1,055 and 1,054 bits with 0 mismatches, the floorplan
+check, shift timing and their tests, and the four-state runs. The hand-off
+found the ports alike in every view, 1,065 pins alike between the
+revisions, and both checks failed their damaged copies; the model check
+read 10.3 / 4.7 ps (base) and 10.4 / 4.8 ps (logging).
+
+Repeatability. ``tools/stage_compare.py`` compared every file of the flow's
+results folders of runs 45 and 46 with runs 43 and 44's (43 and 44 ran the
+same stage inputs: fc77460's floorplan and f97a3a4's differ only in a
+comment of the sign-off configuration)::
+
+    differs    5_1_grt.odb
+    first difference: 5_1_grt.odb
+
+Every other file is the same, from synthesis through placement, the clock
+tree, detailed routing, the ECO's SPEF before and after its re-route, its
+hold round, the final database, netlist, DEF, SPEF and GDS (SPEF and GDS
+without their dates), in both revisions. The global route databases differ
+in size by 12 bytes (base) and 48 bytes (logging) and in their binary
+content from bytes 33,106,494 and 15,055,222 on, while a text dump of their
+instances (master, location, orientation, status) and nets (id, name, type,
+rule, connections) is equal in both, the route guide file is the same, the
+stage logs are equal apart from run times and the checkout's path, and the
+next stage's database is the same; what differs was not found. The
+hand-off views (``tools/stage_compare.py`` on ``build/views``) are the same,
+and the sign-off reports give the same figures, all 88 of them but the RTL
+simulation's run time. So at the flow's thread counts (4, and 7 for
+routing and the fill step) the whole flow repeats on this machine, and runs
+43 and 44's pictures, pin and port budget tables stand for runs 45 and 46.
+
+The worst setup path of the base revision (+18.2 ps at SS, against +46.2
+ps in run 36) runs from the stage-3 valid register to a slice-data register
+of stage 4 through the slice's load-select net. Its buffer tree goes from
+the select logic near (105, 68) um down to a BUFx10 at (101.6, 8.1) um in
+the south band and back up through two BUFx16f to a NOR2x1 at (90.9, 53.7)
+um, which drives 8.7 fF to the register's D with 180 ps of delay and 139 ps
+of slew. In run 36 the same start ended on an AO21x1 with 110 ps. This was
+read from the sign-off report and the final database, and not changed.

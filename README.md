@@ -18,34 +18,31 @@ revision (`IZOLA_RULE_LOG`).
 
 The base revision (left, run 43) and the rule-logging revision (right, run
 44) of release 1.1, drawn from the final databases by
-`flow/scripts/layout_picture.py` (`make picture`). The ten tall macros form
+`flow/scripts/layout_picture.py` (`make picture`); runs 45 and 46 gave the
+same final databases. The ten tall macros form
 the wall along the north edge, and the logic lives in the band along the
 south edge and in the channels between the macros.
 
 ## Status
 
-Release 1.1 is the build of fb7b59d, runs 43 (base) and 44 (rule logging):
-one `make signoff` from an empty build folder in a core of 4,683 sites
-(252.882 x 162.00 um), re-derived from the closed design. Both revisions
-pass every check of the sign-off command but the record, which the new
-outline moves by construction, and every own check, utilization included:
-
-    SIGNOFF FAIL izola_acl (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF FAIL izola_acl_log (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
-
-The record failed on the core and die area and on setup slack, which the
-smaller outline moved by more than its 2%. With every other check passing,
-`signoff run --record` renewed `runs/signoff.csv` from runs 43 and 44 (28
-passed each), and `signoff run --release` then passed both on the same
-databases:
+Release 1.1 is the build of f97a3a4, runs 45 (base) and 46 (rule logging):
+one `make signoff` from a clean checkout in an empty build folder, in a
+core of 4,683 sites (252.882 x 162.00 um) re-derived from the closed
+design. Both revisions pass the sign-off command and every own check,
+utilization included:
 
     SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+`signoff run --release` passed both on the same databases. The record
+(`runs/signoff.csv`) was renewed from runs 43 and 44, the first build at
+this width, whose `make signoff` failed only the record that the smaller
+outline moved; runs 45 and 46 repeat their results and figures.
+
 | Release | Commit | Outline (core) | Runs | Verdicts |
 | --- | --- | --- | --- | --- |
 | 1.0 | a22731f | 4,858 sites, 262.332 x 162.00 um | 36, 37 | `--release` PASS in both; utilization missed in both |
-| 1.1 | fb7b59d | 4,683 sites, 252.882 x 162.00 um | 43, 44 | `make signoff` FAIL on the record only; after `--record`, `--release` PASS in both; every own check passes |
+| 1.1 | f97a3a4 | 4,683 sites, 252.882 x 162.00 um | 45, 46 | `make signoff` PASS in both, `--release` PASS in both; every own check passes |
 
 The release note (`doc/release.rst`) gives each release's verdicts, own
 checks and open items, and `runs/index.rst` the runs and their records.
@@ -54,14 +51,14 @@ one release (`doc/integration.rst`).
 
 ## Targets and results
 
-All figures come from runs 43 and 44 at fb7b59d. Sign-off figures are those
+All figures come from runs 45 and 46 at f97a3a4. Sign-off figures are those
 of `signoff run signoff/NAME.toml` in that `make signoff`, and the rest
 come from the project's own checks in the same run. Limits that the
 requirements leave to sign-off are marked as sign-off limits.
 
-| Target | Requirement | Base, run 43 | Logging, run 44 |
+| Target | Requirement | Base, run 45 | Logging, run 46 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | FAIL on its record only, 28 checks; after `--record`, `--release` PASS, 29 | FAIL on its record only, 28 checks; after `--record`, `--release` PASS, 29 |
+| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 29 |
 | Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +18.2 ps | +22.3 ps |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.3 ps at SS, +11.5 ps at FF | +28.8 ps at SS, +10.5 ps at FF |
 | Shift mode at 100 MHz | slack >= 0 | setup +8,197 ps at SS, hold +11.5 ps at FF | setup +8,357 ps at SS, hold +10.5 ps at FF |
@@ -101,10 +98,12 @@ CI runs `make ci`: the reference model's tests, `signoff run
 signoff/izola_acl.toml --only lock,design,bench,coverage,mutants`, the
 logging revision's bench, the four-state run of the RTL, the tests of the
 SLVT share and four-state checks on good and bad inputs
-(`tests/test_checks.sh`), the flow through placement, `signoff run --early`
-on the placed database, and the floorplan check (a miss passes CI only
-while `signoff/pending` lists it). CI (`.ci/run`) passed with an empty HOME in about 12 minutes on a fresh
-clone of fb7b59d, at low priority beside runs 41 and 43.
+(`tests/test_checks.sh`), the test of the stage comparison
+(`tests/test_stage_compare.sh`), the flow through placement, `signoff run
+--early` on the placed database, and the floorplan check (a miss passes CI
+only while `signoff/pending` lists it). CI (`.ci/run`) passed with an empty
+HOME in about 12 minutes on a fresh clone of ce12098, at low priority
+beside the `--release` runs of runs 45 and 46.
 
 `make signoff` rebuilds both revisions from synthesis to GDS side by side,
 runs the whole sign-off and the project's own checks (`make own-checks`) on
@@ -117,14 +116,16 @@ timing on every scan flop (with its test on a shift SDC that holds
 `scan_en`), clock skew at the port registers, a scan shift simulation
 through all 16 chains, and the four-state run of the RTL and the netlist.
 Stages are redone when the content of their inputs changes. On the 15 cores of the present machine,
-one `make signoff` took about 75 minutes from synthesis to the start of
-the fill step (runs 40 and 41), the fill step with the ECO and its hold
-round about 80 minutes with other runs beside it, and sign-off, own checks
-and hand-off about 40 minutes (runs 43 and 44). Synthesis, floorplan
-and placement repeat to the byte at the flow's thread counts (run 42); the
-clock tree and global routing matched in everything but net ids before the
-placement fix and were not repeated after it, and detailed routing and the
-ECO were not repeated.
+one `make signoff` with nothing beside it took 2 h 45 min (runs 45 and
+46): 74 minutes from synthesis to the start of the fill step, 63 for the
+fill step with the ECO and its hold round, 24 for sign-off and the own
+checks and 3 for the hand-off. At the flow's pinned thread counts (4, and
+7 for routing and the fill step) the whole flow repeats on this machine:
+runs 45 and 46 gave the same result files as runs 43 and 44 at every stage
+(the global route database aside, whose instances, placement, nets and
+route guide are the same), the same views, and the same sign-off figures
+but the simulation's run time (`tools/stage_compare.py`; Izola-ACL runs,
+Release 1.1 outline).
 
 A release is built from its commit: `git checkout a22731f && make signoff`
 gives release 1.0 in its own outline.
@@ -137,8 +138,8 @@ gives release 1.0 in its own outline.
 | `tb/` | the self-checking bench, SRAM behaviour models, kit cell models for our own simulations |
 | `model/` | the Python reference model, table builders and case generators |
 | `tests/cases/` | bench cases, generated by `model/gen_cases.py` and `model/gen_log_cases.py`, and bad inputs for the tests of our checks |
-| `tests/` | tests of the project's checks on bad inputs |
-| `tools/` | generators of the pin table and the port budget table in `doc/`, and the pin moves between two abstracts |
+| `tests/` | tests of the project's checks and tools on bad inputs |
+| `tools/` | generators of the pin table and the port budget table in `doc/`, the pin moves between two abstracts, and the stage-by-stage comparison of two builds |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | ORFS configuration and the floorplan, power grid, scan, placement and ECO hooks |
 | `checks/` | the project's own checks |
