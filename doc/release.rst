@@ -118,10 +118,12 @@ Open items of 1.1
   die is 1.546:1, under the 1.55:1 that the plan prefers. No width in the
   locked window does better for both.
 * Setup fell to +18.2 and +22.3 ps (from +46.2 and +51.8 ps in 1.0), and
-  the clock-pin slew rose to 54.8 and 52.3 ps. Both pass. The base
-  revision's worst path was read (a load-select buffer tree that dips into
-  the south band and ends on a NOR2x1 driving 8.7 fF); nothing was changed,
-  and the logging revision's path and the clock slew were not looked into.
+  the clock-pin slew rose to 54.8 and 52.3 ps. Both pass. The worst paths
+  and clock pins were read (a load-select buffer tree that dips into the
+  south band in the base revision, small buffers with over 20 loads in the
+  logging revision, a leaf buffer at one end of its 17 registers, and in
+  the logging revision a third-level tree buffer driving 13 registers over
+  53 um); nothing was changed (Izola-ACL runs, Release 1.1 outline).
 * The ECO prints OpenSTA's incremental worst slack after its hold repair,
   which can be stale (-1,088.5 ps in run 40, a figure with no path behind
   it). No repair decides on it.

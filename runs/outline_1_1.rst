@@ -344,5 +344,17 @@ of stage 4 through the slice's load-select net. Its buffer tree goes from
 the select logic near (105, 68) um down to a BUFx10 at (101.6, 8.1) um in
 the south band and back up through two BUFx16f to a NOR2x1 at (90.9, 53.7)
 um, which drives 8.7 fF to the register's D with 180 ps of delay and 139 ps
-of slew. In run 36 the same start ended on an AO21x1 with 110 ps. This was
-read from the sign-off report and the final database, and not changed.
+of slew. In run 36 the same start ended on an AO21x1 with 110 ps. The
+logging revision's worst path (+22.3 ps) runs from a stage-9 slice-data
+register to a stage-10 one through an AND5x2 with 23 loads and a BUFx2 and
+a BUFx3 with 24 and 21 loads (about 25 fF each, 93 to 104 ps a stage).
+
+The clock-pin slew at TT (sign-off's limit 60 ps) is worst at
+``u_port_class.gen_entry[36].entry[10]`` in the base revision (54.8 ps):
+its leaf BUFx8 at (69.1, 32.1) um drives 17 registers spread over 22 x 12
+um, from the east end of the group. In run 36 the worst pin (42.6 ps) was
+on a like leaf, 16 registers over 20 x 8 um. In the logging revision
+(52.3 ps, ``u_src_walk.group_e6[7]``) a third-level buffer of the register
+tree, ``clkbuf_3_3__f_clk_regs`` at (102.2, 68.3) um, drives 13 registers
+itself, spread over 53 um in x. These were read from the sign-off reports
+and the final databases, and nothing was changed.
