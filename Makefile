@@ -36,7 +36,7 @@ GRT_SCRIPTS = $(addprefix $(SCRIPTS)/,grt_pre.tcl)
 FINISH_SCRIPTS = $(addprefix $(SCRIPTS)/,eco.tcl top_layer_rc.tcl)
 
 .PHONY: all synth floorplan place cts grt route finish gds timing-cts timing-final picture bench model cases early \
-	signoff signoff-run own-checks hand-off ci FORCE
+	signoff signoff-run own-checks hand-off hand-off-eco1 ci FORCE
 all: gds
 
 # Stage stamps
@@ -197,19 +197,27 @@ model:
 
 cases:
 	$(PYTHON) model/gen_cases.py
+	$(PYTHON) model/gen_log_cases.py
+	$(PYTHON) model/gen_eco1_cases.py
 
 # Sign-off
 early: place
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(ORFS_RESULTS)/3_place.odb
 
-# Full sign-off: both revisions side by side, each from synthesis to GDS with the command's
-# whole run and the project's own checks, then the views and the pin comparison. Every part
-# runs even when another fails, and the target fails if any did.
+# Full sign-off: both revisions of release 1.1 side by side from synthesis to GDS, then the
+# release 1.2 ECO on each, and the command's whole run and the project's own checks on all four,
+# then the views and the pin comparisons. Every part runs even when another fails, and the
+# target fails if any did.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j2 $(REVISIONS:%=signoff-revision.%) || status=1; \
-	$(MAKE) --no-print-directory -k hand-off || status=1; \
+	$(MAKE) --no-print-directory eco1-src || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(REVISIONS:%=gds.%) || status=1; \
+	$(MAKE) --no-print-directory -k -j4 $(REVISIONS:%=signoff-revision.%) $(REVISIONS:%=signoff-eco1.%) || status=1; \
+	$(MAKE) --no-print-directory -k hand-off hand-off-eco1 || status=1; \
 	exit $$status
+
+gds.%:
+	$(MAKE) --no-print-directory REVISION=$* gds
 
 signoff-revision.%:
 	$(MAKE) --no-print-directory REVISION=$* signoff-revision
@@ -227,14 +235,24 @@ include checks/checks.mk
 include flow/views.mk
 
 hand-off:
-	$(MAKE) --no-print-directory -j4 views views-check views-tests pin-table port-budget-table VIEW_REVISIONS="$(REVISIONS)"
+	$(MAKE) --no-print-directory -j4 views views-check views-tests VIEW_REVISIONS="$(REVISIONS)"
 
-# CI: the model's tests, the bench with coverage and mutants, the four-state run, the tests of the
-# SLVT and four-state checks, the flow through placement with the early sign-off of its
-# constraints and taps, and the floorplan check of the placed design
-ci: model
+# Views of release 1.2 from the ECO'd databases, with their pins compared with release 1.1's
+hand-off-eco1:
+	$(MAKE) --no-print-directory -j4 views views-check views-tests pin-table port-budget-table \
+		VIEW_REVISIONS="$(REVISIONS)" VIEW_RESULTS=build/orfs/results/asap7/%/eco1 VIEWS_DIR=build/views/eco1
+	$(foreach rev,$(REVISIONS),$(PYTHON) checks/pin_compare.py build/views/$(rev)/izola_acl.lef \
+		build/views/eco1/$(rev)/izola_acl.lef &&) true
+
+# CI: the model's tests, the bench with coverage and mutants, the release 1.2 bench on the
+# patched copy with its mutants, the four-state run, the tests of the SLVT and four-state checks,
+# the flow through placement with the early sign-off of its constraints and taps, and the
+# floorplan check of the placed design
+ci: model eco1-src
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(SIGNOFF) run signoff/izola_acl_log.toml --only lock,design,bench --out build/signoff/ci_function_log
+	$(SIGNOFF) run signoff/izola_acl_eco1.toml --only lock,design,bench,mutants --out build/signoff/ci_function_eco1
+	$(SIGNOFF) run signoff/izola_acl_log_eco1.toml --only lock,design,bench --out build/signoff/ci_function_log_eco1
 	$(PYTHON) checks/xprop.py rtl
 	tests/test_checks.sh
 	tests/test_stage_compare.sh
@@ -242,3 +260,6 @@ ci: model
 	$(MAKE) --no-print-directory floorplan-check-ci
 
 FORCE:
+
+# Release 1.2: table 19 as a functional ECO on release 1.1's final databases
+include flow/eco1/eco1.mk

@@ -343,9 +343,10 @@ def serves_macro(inst, depth=4):
     return False
 
 
-def check_channels(design, report, regions, cells):
+def check_channels(design, report, regions, cells, added=None):
     # A kept-out channel holds taps, buffers and the cells wired to its macros' pins (write
-    # data gating, address muxes, hold buffers), and no other logic.
+    # data gating, address muxes, hold buffers), and no other logic. On an ECO'd database only
+    # the cells that the ECO added are judged, since the start's were judged on its placement.
     for name, region in regions.items():
         if region[4] != "0":
             continue
@@ -353,6 +354,8 @@ def check_channels(design, report, regions, cells):
         buffers = 0
         served = 0
         for inst in cells[name]:
+            if added is not None and inst.getName() not in added:
+                continue
             master = inst.getMaster().getName()
             if master.startswith("TAPCELL"):
                 continue
@@ -364,6 +367,8 @@ def check_channels(design, report, regions, cells):
                 kind = re.sub(r"x\w+$", "", master)
                 logic[kind] = logic.get(kind, 0) + 1
         detail = f"{buffers} buffers, {served} cells on macro pins"
+        if added is not None:
+            detail = "added by the ECO: " + detail
         if logic:
             detail += ", other logic " + ", ".join(f"{count} {kind}" for kind, count in
                                                    sorted(logic.items(), key=lambda entry: -entry[1]))
@@ -507,7 +512,7 @@ def chain_sinks(net):
             master = inst.getMaster().getName()
             if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
                 scan_inputs.append((inst, inversions))
-            elif master.startswith(("BUF", "INV")):
+            elif master.startswith(("BUF", "INV", "HB")):
                 output = output_net(inst)
                 if output is not None:
                     stack.append((output, inversions + master.startswith("INV")))
@@ -521,7 +526,7 @@ def output_net(inst):
     return None
 
 
-def check_scan(design, report):
+def check_scan(design, report, spread=None):
     flops = []
     others = []
     for inst in design.insts:
@@ -583,9 +588,13 @@ def check_scan(design, report):
     if len(chained) != len(flops):
         problems.append(f"{len(flops) - len(chained)} flops in no chain")
 
-    # Balanced chains
+    # Balanced chains. An ECO that adds a few flops to the chains beside it may leave them up to
+    # a given number of flops apart.
     shortest = len(flops) // CHAINS
     longest = (len(flops) + CHAINS - 1) // CHAINS
+    if spread is not None and lengths:
+        shortest = min(lengths.values())
+        longest = shortest + spread
     if not problems:
         outside = [f"chain {chain} has {length}" for chain, length in lengths.items()
                    if not shortest <= length <= longest]
@@ -593,7 +602,8 @@ def check_scan(design, report):
             problems.append(f"not within {shortest} to {longest} flops: {', '.join(outside)}")
     detail = f"{len(lengths)} chains of {min(lengths.values())} to {max(lengths.values())} flops" \
         if lengths else "no chain"
-    detail += f" (balanced: {shortest} to {longest} for {len(flops)} scan flops in {CHAINS} chains)"
+    detail += f" (balanced: {shortest} to {longest} for {len(flops)} scan flops in {CHAINS} chains)" \
+        if spread is None else f" (within {spread} flops of each other: {shortest} to {longest})"
     report.item("scan chains", not problems, "; ".join(problems[:4] + [detail]))
 
 
@@ -601,6 +611,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
     parser.add_argument("--config", default="flow/izola_acl.mk")
+    parser.add_argument("--added", help="file of the cells that an ECO added, for an ECO'd database")
+    parser.add_argument("--chain-spread", type=int, help="most flops between chains, for an ECO'd database")
     args = parser.parse_args()
     report = Report()
 
@@ -611,6 +623,7 @@ def main():
         design = Design(args.database, settings)
         regions = design.regions()
         cells = cells_by_region(design, regions)
+        added = set(open(args.added).read().split()) if args.added else None
     except Exception as error:
         report.item("setup", False, f"could not run: {error}")
         design = None
@@ -618,8 +631,8 @@ def main():
     if design is not None:
         steps = [
             (check_outline, ()), (check_macros, ()), (check_wall, ()), (check_keepouts, (regions,)),
-            (check_channels, (regions, cells)), (check_density, (regions, cells)), (check_pins, ()),
-            (check_layers, ()), (check_supply, ()), (check_scan, ()),
+            (check_channels, (regions, cells, added)), (check_density, (regions, cells)), (check_pins, ()),
+            (check_layers, ()), (check_supply, ()), (check_scan, (args.chain_spread,)),
         ]
         for step, extra in steps:
             try:

@@ -109,11 +109,12 @@ Output of other packets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A bypass packet leaves unchanged. A configuration packet with opcode 0 or
-1 and a table ID from 0 to 18 leaves with bits 511:256 unchanged and bits
+1 and a table ID from 0 to 19 leaves with bits 511:256 unchanged and bits
 255:0 replaced by the previous content of the addressed word, zero
-extended. Any other configuration packet (a table ID from 19 to 31, or
+extended. Any other configuration packet (a table ID from 20 to 31, or
 opcode 2 or 3 in the base revision) leaves unchanged and touches no
-table. Opcodes 2 and 3 are described under Rule-logging revision.
+table. Table 19 is new in release 1.2. In releases 1.0 and 1.1 it is a
+no-op like tables 20 to 31, and a packet to it leaves unchanged. Opcodes 2 and 3 are described under Rule-logging revision.
 
 Tables
 ------
@@ -148,13 +149,14 @@ ID  Table                Words  Bits   Storage  Access edge (see Ordering)
 16  class map, low       64     256    SRAM     E9
 17  class map, high      64     256    SRAM     E9
 18  deny mask            2      256    flops    E10
+19  slot disable         1      8      flops    E1 (new in release 1.2)
 ==  ===================  =====  =====  =======  =============================
 
 R is ``RANGE_ENTRIES``. The SRAM tables, the port ranges and the deny
 mask are not reset and hold any value until written. A word that has not
 been written since power-up reads as an unknown value, so software must
 write every word that a lookup or a read can reach before relying on it. The control word,
-the offsets and the seeds are reset (see Reset).
+the offsets, the seeds and the slot disable word are reset (see Reset).
 
 Control (table 0)
 ~~~~~~~~~~~~~~~~~
@@ -197,6 +199,35 @@ Bits     Name    Reset
 =======  ======  =============
 
 Bits 31:30 read as zero.
+
+Slot disable (table 19, new in release 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ========  =====  ========================================================
+Bits   Name      Reset  Meaning
+=====  ========  =====  ========================================================
+7:0    slot_off  0      Bit s set: lookups of slot s are handled as with enable 0
+=====  ========  =====  ========================================================
+
+The word has one address, and the address bits are ignored, as for the
+control word. A write takes bits 7:0 of the packet's write data and
+ignores bits 255:8, and returns the previous word in bits 7:0 with bits
+255:8 zero. A lookup of slot s whose ``slot_off`` bit s is set gets the
+result of the first row under Lookup (verdict ``default_deny``, match,
+hit, rule, class and groups 0), and in the rule-logging revision it is
+never logged. The other slots are not affected.
+
+The word lets software take one slot out of service while it rewrites
+that slot's root words and bucket pairs, with the other seven slots
+carrying traffic: write table 19 with bit s set, rewrite the slot's
+words, then write table 19 with bit s clear. By the ordering rules, a
+lookup of slot s accepted before the first write sees none of the
+rewrite's writes, and one accepted after the last write sees all of
+them. The table is a word of its own, and not unused bits of the control
+word, because a driver of release 1.1 may leave any value in the control
+word's bits 255:2, which a narrow table ignores. Table 19 is a no-op in
+releases 1.0 and 1.1, so a driver of those releases has no reason to
+write it, and its reset value 0 leaves every slot enabled.
 
 Port ranges (table 3)
 ~~~~~~~~~~~~~~~~~~~~~
@@ -304,14 +335,17 @@ lowest candidate rule. Its result is:
 =========================  ====  =====  =====  ======  ====================
 Case                       deny  match  hit    rule    class, groups
 =========================  ====  =====  =====  ======  ====================
-enable = 0                 dflt  0      0      0       0
+enable = 0, or slot off    dflt  0      0      0       0
 pair missed                dflt  0      0      0       as found
 hit, no candidate rule     dflt  0      1      0       as found
 hit, lowest candidate r    m[r]  1      1      r       as found
 =========================  ====  =====  =====  ======  ====================
 
 dflt is ``default_deny`` and m is the deny mask. enable and dflt are the
-values the control word held when the lookup passed edge E1.
+values the control word held when the lookup passed edge E1. "slot off"
+(new in release 1.2) means that bit s of the slot disable word (table 19)
+was set when the lookup of slot s passed edge E1. The slot is the 3-bit
+field that the offsets locate, taken at the same edge.
 
 Ordering
 --------
@@ -334,6 +368,10 @@ table and for every mix of kinds, in the same and adjacent cycles:
 * A control write decides enable and ``default_deny`` for lookups accepted
   after it only. A lookup already in the pipeline keeps the values it
   picked up at E1.
+* A write to the slot disable word (table 19, new in release 1.2) decides
+  for lookups accepted after it only, in the same way: a lookup of slot s
+  accepted one cycle before a write that sets bit s is carried out, and
+  one accepted one cycle after it gets the first row of the result table.
 * An offset write applies to lookups accepted after it. A seed write
   applies to lookups accepted after it, and a lookup accepted before it
   reads its buckets with the old seeds, even if it reaches E7 after the
@@ -341,7 +379,8 @@ table and for every mix of kinds, in the same and adjacent cycles:
 
 Software that rehashes must rewrite the buckets to match the new seeds.
 Lookups accepted between the seed write and the last bucket write may
-miss. Lookups can be disabled by a control write for that time.
+miss. Lookups can be disabled by a control write for that time, or, from
+release 1.2, the slots being rewritten by a write to table 19.
 
 Reset
 -----
@@ -356,7 +395,8 @@ at edge T and was high at edge T-1.
   earlier, and are lost otherwise. No table is written at T+1 or later
   until the reset ends.
 * The control word, the offsets and the seeds take their reset values at
-  T+1, after any write that landed at T.
+  T+1, after any write that landed at T. So does the slot disable word
+  (table 19, new in release 1.2), to 0.
 * ``hdr_out_valid`` is low from T+1 until the first accepted header
   leaves.
 
@@ -404,7 +444,8 @@ Sampling
 ~~~~~~~~
 
 One 16-bit Galois LFSR serves all slots. It steps once at the E10 edge
-of every lookup (kind 0), whether lookups are enabled or not, from value
+of every lookup (kind 0), whether lookups are enabled or not and whether
+its slot is disabled or not (release 1.2), from value
 x to ``(x >> 1) ^ (x[0] ? 16'hB400 : 16'h0000)``. A lookup of slot s is
 sampled when the low n bits of the value that the LFSR held just before
 its E10 edge are all zero. With n = 0 every lookup is sampled. The LFSR
@@ -417,7 +458,8 @@ of Reset).
 Log result
 ~~~~~~~~~~
 
-A lookup is logged when lookups are enabled, its pair hit, some candidate
+A lookup is logged when lookups are enabled, its slot is not disabled
+(table 19, release 1.2), its pair hit, some candidate
 rule (see Lookup) is marked in the log mask, and it is sampled. ``log``
 is then 1 and ``log_rule`` is the index of the lowest candidate rule
 that is marked. Otherwise both are 0. The verdict does not depend on the

@@ -42,7 +42,10 @@ RULE_HIGH = 15
 CLASS_LOW = 16
 CLASS_HIGH = 17
 DENY = 18
+SLOT_OFF = 19
+# tables of releases 1.0 and 1.1; release 1.2 adds SLOT_OFF
 TABLE_COUNT = 19
+RELEASES = ("1.1", "1.2")
 
 TABLE_NAMES = {
     CONTROL: "control",
@@ -64,6 +67,7 @@ TABLE_NAMES = {
     CLASS_LOW: "class map, low",
     CLASS_HIGH: "class map, high",
     DENY: "deny mask",
+    SLOT_OFF: "slot disable",
 }
 
 # access edge, counted from the accept edge
@@ -87,6 +91,7 @@ ACCESS_EDGE = {
     CLASS_LOW: 9,
     CLASS_HIGH: 9,
     DENY: 10,
+    SLOT_OFF: 1,
 }
 
 TRIE_TABLES = {
@@ -111,6 +116,7 @@ WORD_MASK = {
     CLASS_LOW: DATA_MASK,
     CLASS_HIGH: DATA_MASK,
     DENY: DATA_MASK,
+    SLOT_OFF: 0xFF,
 }
 for _table in (*TRIE_TABLES["source"], *TRIE_TABLES["destination"]):
     WORD_MASK[_table] = (1 << 128) - 1
@@ -132,6 +138,7 @@ SEED1_RESET = 0x1D3B96C5
 SEEDS_RESET = SEED0_RESET | SEED1_RESET << 32
 CONTROL_RESET = 0b10
 OFFSETS_RESET = 0
+SLOT_OFF_RESET = 0
 
 # result field of a lookup
 RESULT_DENY = 509
@@ -158,7 +165,7 @@ def bits(value, lsb, width):
 
 
 def table_words(table, range_entries=RANGE_ENTRIES):
-    if table in (CONTROL, OFFSETS, SEEDS):
+    if table in (CONTROL, OFFSETS, SEEDS, SLOT_OFF):
         return 1
     if table == RANGES:
         return range_entries
@@ -333,19 +340,26 @@ class IzolaModel:
     power_up=None leaves every table that is not reset unknown until written,
     and an output that depends on an unknown word raises UnknownContentError.
     An integer fills those tables with that word instead. rule_log=True gives
-    the rule-logging revision (IZOLA_RULE_LOG).
+    the rule-logging revision (IZOLA_RULE_LOG). release="1.2" adds table 19,
+    the slot disable word; by default table 19 is a no-op as in release 1.1.
     """
 
-    def __init__(self, range_entries=RANGE_ENTRIES, rule_log=False, power_up=None):
+    def __init__(self, range_entries=RANGE_ENTRIES, rule_log=False, power_up=None, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError(f"release {release} is not one of {', '.join(RELEASES)}")
         self.range_entries = range_entries
         self.rule_log = rule_log
+        self.release = release
+        self.slot_disable = release != "1.1"
+        self.table_count = SLOT_OFF + 1 if self.slot_disable else TABLE_COUNT
         self.tables = {}
-        for table in range(TABLE_COUNT):
+        for table in range(self.table_count):
             count = table_words(table, range_entries)
             fill = None if power_up is None else power_up & WORD_MASK[table]
             self.tables[table] = [fill] * count
-        for table in (CONTROL, OFFSETS, SEEDS):
-            self.tables[table] = [None]
+        for table in (CONTROL, OFFSETS, SEEDS, SLOT_OFF):
+            if table < self.table_count:
+                self.tables[table] = [None]
         mask_fill = None if power_up is None else power_up & LOG_WORD_MASK[LOG_MASK]
         self.log_tables = {LOG_MASK: [mask_fill] * 2, LOG_RATES: [None]}
         self.lfsr = None
@@ -390,6 +404,8 @@ class IzolaModel:
         self.tables[CONTROL][0] = CONTROL_RESET
         self.tables[OFFSETS][0] = OFFSETS_RESET
         self.tables[SEEDS][0] = SEEDS_RESET
+        if self.slot_disable:
+            self.tables[SLOT_OFF][0] = SLOT_OFF_RESET
         if self.rule_log:
             self.log_tables[LOG_RATES][0] = LOG_RATES_RESET
             self.lfsr = LFSR_RESET
@@ -401,7 +417,7 @@ class IzolaModel:
             packet.opcode = bits(data, 508, 2)
             packet.table = bits(data, 503, 5)
             packet.address = bits(data, 495, 8)
-            packet.access = packet.opcode in (OP_READ, OP_WRITE) and packet.table < TABLE_COUNT
+            packet.access = packet.opcode in (OP_READ, OP_WRITE) and packet.table < self.table_count
             packet.log_access = (self.rule_log and packet.opcode in (OP_LOG_READ, OP_LOG_WRITE)
                                  and packet.table < LOG_TABLE_COUNT)
         return packet
@@ -426,8 +442,8 @@ class IzolaModel:
             self._configure_log(packet)
         if packet.kind != KIND_LOOKUP:
             return
-        # The LFSR steps for every lookup, enabled or not, so it goes ahead of
-        # the early return for disabled lookups below.
+        # The LFSR steps for every lookup, enabled or not and its slot disabled or
+        # not, so it goes ahead of the early return for disabled lookups below.
         if self.rule_log and stage == LOG_ACCESS_EDGE:
             self._sample(packet)
         if stage == 1:
@@ -477,6 +493,11 @@ class IzolaModel:
             return
         offsets = Offsets.from_word(self.tables[OFFSETS][0])
         packet.fields = extract(packet.data, offsets)
+        # A lookup of a disabled slot is handled as one with enable 0 from here on:
+        # it reads no further table, is never sampled, and leaves with the first result row.
+        if self.slot_disable and bits(self.tables[SLOT_OFF][0], packet.fields.slot, 1):
+            packet.enable = 0
+            return
         packet.walks = (_Walk(TRIE_TABLES["source"], packet.fields.source),
                         _Walk(TRIE_TABLES["destination"], packet.fields.destination))
 
@@ -601,9 +622,15 @@ def expect_line(output):
     return f"{output.accept << 512 | output.data:0136x}"
 
 
+def hex_lines(path):
+    """Words of a case file, without its // comment lines."""
+    return [line.strip() for line in Path(path).read_text().splitlines()
+            if line.strip() and not line.lstrip().startswith("//")]
+
+
 def read_stimulus(path):
     stimulus = []
-    for line in Path(path).read_text().split():
+    for line in hex_lines(path):
         value = int(line, 16)
         stimulus.append((bits(value, 513, 1), bits(value, 512, 1), value & ((1 << 512) - 1)))
     return stimulus
@@ -611,22 +638,22 @@ def read_stimulus(path):
 
 def read_expected(path):
     outputs = []
-    for line in Path(path).read_text().split():
+    for line in hex_lines(path):
         value = int(line, 16)
         outputs.append(Output(value >> 512, value & ((1 << 512) - 1)))
     return outputs
 
 
-def check_case(folder, rule_log=False):
+def check_case(folder, rule_log=False, release="1.1"):
     """Replay a case folder and compare with its expect.hex; returns a list of differences."""
     folder = Path(folder)
     stimulus = read_stimulus(folder / "stim.hex")
     expected = read_expected(folder / "expect.hex")
-    counts = [int(line, 16) for line in (folder / "count.hex").read_text().split()]
+    counts = [int(line, 16) for line in hex_lines(folder / "count.hex")]
     problems = []
     if counts != [len(stimulus), len(expected)]:
         problems.append(f"count.hex gives {counts}, the files hold {len(stimulus)} and {len(expected)} lines")
-    outputs = run(stimulus, rule_log=rule_log)
+    outputs = run(stimulus, rule_log=rule_log, release=release)
     if len(outputs) != len(expected):
         problems.append(f"model gives {len(outputs)} outputs, expect.hex holds {len(expected)}")
     for index, (got, want) in enumerate(zip(outputs, expected)):
@@ -641,10 +668,12 @@ def main():
     parser.add_argument("folders", nargs="+", type=Path)
     parser.add_argument("--rule-log", action="store_true",
                         help="replay with the rule-logging revision (IZOLA_RULE_LOG)")
+    parser.add_argument("--release", choices=RELEASES, default="1.1",
+                        help="release whose behaviour to replay (1.2 adds table 19, slot disable)")
     arguments = parser.parse_args()
     failed = 0
     for folder in arguments.folders:
-        problems = check_case(folder, arguments.rule_log)
+        problems = check_case(folder, arguments.rule_log, arguments.release)
         for problem in problems[:10]:
             print(f"{folder.name}: {problem}")
         print(f"{folder.name}: {'FAIL' if problems else 'PASS'}")

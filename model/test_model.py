@@ -8,12 +8,13 @@ from pathlib import Path
 import pytest
 
 import gen_cases
+import gen_eco1_cases
 import gen_log_cases
 import izola_model
 from izola_model import (
     BUCKET0, BUCKET1, CLASS_HIGH, CLASS_LOW, CONTROL, DENY, DST_ROOT, HEADER_MASK, LATENCY,
     LFSR_RESET, LOG_MASK, LOG_RATES, OFFSETS, RANGE_ENTRIES, RANGES, RESULT_LOG,
-    RESULT_LOG_RULE_LSB, RULE_HIGH, RULE_LOW, SEED0_RESET, SEED1_RESET, SEEDS, SRC_LEVEL3,
+    RESULT_LOG_RULE_LSB, RULE_HIGH, RULE_LOW, SEED0_RESET, SEED1_RESET, SEEDS, SLOT_OFF, SRC_LEVEL3,
     SRC_ROOT, IzolaModel, Offsets, UnknownContentError, bucket_hash, check_case, decode_result,
     extract, lfsr_step, pair_key, read_stimulus,
 )
@@ -628,6 +629,108 @@ def test_lfsr_reset_from_any_prior_state(prior):
     assert 0 < sum(logs) < 40
 
 
+# release 1.2: table 19, slot disable
+def slot_word_packets(word, address=0):
+    """A write of table 19 with junk above bit 7, and a read with junk in its data."""
+    junk = 0x5A5A << 200 | 0xC300
+    return (packet(write_packet(SLOT_OFF, address, junk | word)),
+            packet(config_packet(0, SLOT_OFF, address ^ 0xFF, junk | 0x3C)))
+
+
+def test_slot_disable_word_reads_and_writes():
+    write_a, read_a = slot_word_packets(0xA5, 0x00)
+    write_b, read_b = slot_word_packets(0x0F, 0x9C)
+    stimulus = [RESET, read_a, write_a, write_b, read_b, packet(read_packet(SLOT_OFF, 0x41))]
+    outputs = run(stimulus, release="1.2")
+    assert [readback(outputs[cycle]) for cycle in range(1, 6)] == [0, 0, 0xA5, 0x0F, 0x0F]
+    for cycle in range(1, 6):
+        assert outputs[cycle] >> 256 == stimulus[cycle][2] >> 256
+    # release 1.1, the default: table 19 is a no-op like 20 to 31
+    earlier = run(stimulus)
+    assert all(earlier[cycle] == stimulus[cycle][2] for cycle in range(1, 6))
+
+
+def test_slot_disable_against_adjacent_lookups():
+    # every slot hits at pointer 5 and matches rule 3, which denies; default_deny is 0
+    stimulus = [RESET] + logging_tables((0,) * 8, set())
+    start = len(stimulus)
+    slot = [packet(value << 100) for value in range(8)]
+    stimulus += [slot[3], packet(write_packet(SLOT_OFF, 0x77, 1 << 3)), slot[3], slot[4],
+                 slot[3], packet(write_packet(SLOT_OFF, 0, 0xFF)), slot[0], slot[7],
+                 packet(write_packet(SLOT_OFF, 0, 0xFF & ~(1 << 7))), slot[7], slot[6],
+                 packet(write_packet(SLOT_OFF, 0, 0)), slot[3]]
+    outputs = run(stimulus, power_up=0, release="1.2")
+    carried = [start, start + 3, start + 9, start + 12]
+    disabled = [start + 2, start + 4, start + 6, start + 7, start + 10]
+    for cycle in carried:
+        assert decode_result(outputs[cycle])["rule"] == 3 and decode_result(outputs[cycle])["deny"] == 1
+    for cycle in disabled:
+        assert outputs[cycle] == stimulus[cycle][2]
+    assert [readback(outputs[start + index]) for index in (1, 5, 8, 11)] == [0, 1 << 3, 0xFF, 0x7F]
+    earlier = run(stimulus, power_up=0)
+    assert all(decode_result(earlier[cycle])["hit"] for cycle in carried + disabled)
+
+
+def test_control_word_bits_above_1_leave_slots_enabled():
+    stimulus = [RESET] + logging_tables((0,) * 8, set())
+    start = len(stimulus)
+    stimulus += [packet(write_packet(CONTROL, 0, (1 << 256) - 1))]
+    stimulus += [packet(value << 100) for value in range(8)]
+    stimulus += [packet(read_packet(SLOT_OFF, 0)), packet(read_packet(CONTROL, 0))]
+    outputs = run(stimulus, power_up=0, release="1.2")
+    assert all(decode_result(outputs[start + 1 + value])["hit"] for value in range(8))
+    assert readback(outputs[start + 9]) == 0 and readback(outputs[start + 10]) == 0b11
+
+
+def test_slot_disable_word_is_reset():
+    # rst_n low at edge 16. The write accepted at 15 (T-1) lands at 16 and is dropped,
+    # the reset puts 0 back at 17, and the write shown while rst_n is low is not taken.
+    stimulus = [RESET, packet(write_packet(SLOT_OFF, 0, 0x81)), packet(read_packet(SLOT_OFF, 0))]
+    stimulus += [IDLE] * 12 + [packet(write_packet(SLOT_OFF, 0, 0xFF)),
+                               (0, 1, write_packet(SLOT_OFF, 0, 0x42)),
+                               packet(read_packet(SLOT_OFF, 0)), packet(write_packet(SLOT_OFF, 0, 0x18))]
+    outputs = run(stimulus, power_up=0, release="1.2")
+    assert sorted(outputs) == [1, 2, 17, 18]
+    assert [readback(outputs[cycle]) for cycle in (1, 2, 17, 18)] == [0, 0x81, 0, 0]
+
+
+def test_disabled_slot_is_not_logged_and_steps_the_lfsr():
+    # Slot 1 at rate 0 is disabled, slot 0 at rate 1 is not. Lookups alternate between
+    # them, so slot 0 sees every second value of HAND_LFSR; its rule 7 is marked.
+    stimulus = [RESET] + logging_tables((1, 0) + (15,) * 6, {7})
+    stimulus += [packet(write_packet(SLOT_OFF, 0, 1 << 1))]
+    start = len(stimulus)
+    stimulus += [packet(value << 100) for value in (1, 0) * 6]
+    outputs = run(stimulus, power_up=0, rule_log=True, release="1.2")
+    assert [outputs[start + index] for index in range(0, 12, 2)] == [1 << 100] * 6
+    assert logged(outputs, range(start + 1, start + 12, 2)) == [1, 1, 0, 0, 1, 1]
+    assert all(HAND_LFSR[index] & 1 == 0 for index in (1, 3, 9, 11))
+    # release 1.1 logs every lookup of slot 1
+    earlier = run(stimulus, power_up=0, rule_log=True)
+    assert logged(earlier, range(start, start + 12, 2)) == [1] * 6
+    assert logged(earlier, range(start + 1, start + 12, 2)) == [1, 1, 0, 0, 1, 1]
+
+
+@pytest.mark.parametrize("rule_log", [False, True])
+def test_tables_20_to_31_and_log_opcodes_leave_table_19(rule_log):
+    stimulus = [RESET] + logging_tables((0,) * 8, set())
+    start = len(stimulus)
+    for table in range(SLOT_OFF + 1, 32):
+        stimulus += [packet(config_packet(opcode, table, 0, (1 << 256) - 1)) for opcode in (0, 1)]
+    stimulus += [packet(config_packet(opcode, SLOT_OFF, 0, (1 << 256) - 1)) for opcode in (2, 3)]
+    stop = len(stimulus)
+    stimulus += [packet(value << 100) for value in range(8)] + [packet(read_packet(SLOT_OFF, 0))]
+    outputs = run(stimulus, power_up=0, rule_log=rule_log, release="1.2")
+    assert all(outputs[cycle] == stimulus[cycle][2] for cycle in range(start, stop))
+    assert all(decode_result(outputs[stop + value])["hit"] for value in range(8))
+    assert readback(outputs[stop + 8]) == 0
+
+
+def test_unknown_release_is_refused():
+    with pytest.raises(ValueError):
+        IzolaModel(release="1.3")
+
+
 # generated cases
 def test_cases_are_current(tmp_path):
     for name in gen_cases.CASES:
@@ -688,3 +791,49 @@ def test_log_design_runs_every_log_case():
             for run in design["bench"]["plusargs"]]
     assert runs == list(gen_log_cases.CASES) and len(runs) <= 12
     assert set(runs) == {folder.name for folder in gen_log_cases.LOG_CASES_DIR.iterdir()}
+
+
+# generated cases of release 1.2
+ECO1_SETS = {"base": (gen_eco1_cases.CASES, gen_eco1_cases.ECO1_CASES_DIR, False),
+             "log": (gen_eco1_cases.LOG_CASES, gen_eco1_cases.ECO1_LOG_CASES_DIR, True)}
+ECO1_RUNS = [(revision, name) for revision, (cases, _, _) in ECO1_SETS.items() for name in cases]
+
+
+@pytest.mark.parametrize("revision, name", ECO1_RUNS)
+def test_eco1_cases_are_current(tmp_path, revision, name):
+    cases, folder, rule_log = ECO1_SETS[revision]
+    gen_eco1_cases.build(name, cases).save(tmp_path)
+    for file_name in ("stim.hex", "expect.hex", "count.hex"):
+        committed = folder / name / file_name
+        assert committed.exists(), f"{committed} is missing; run model/gen_eco1_cases.py"
+        assert (tmp_path / name / file_name).read_bytes() == committed.read_bytes(), (
+            f"{committed} differs from model/gen_eco1_cases.py output")
+        assert committed.read_text().startswith("// Generated by model/gen_eco1_cases.py")
+    assert check_case(folder / name, rule_log=rule_log, release="1.2") == []
+
+
+@pytest.mark.parametrize("revision, name", [run for run in ECO1_RUNS if run[1] != "slot_off"])
+def test_eco1_cases_keep_the_release_1_1_stimulus(revision, name):
+    _, folder, _ = ECO1_SETS[revision]
+    earlier = {"base": ROOT / "tests" / "cases", "log": gen_log_cases.LOG_CASES_DIR}[revision]
+    parts = ["reset_short", "reset_long"] if (revision, name) == ("base", "reset") else [name]
+    stimulus = read_stimulus(folder / name / "stim.hex")
+    assert stimulus == [line for part in parts for line in read_stimulus(earlier / part / "stim.hex")]
+
+
+@pytest.mark.parametrize("revision", list(ECO1_SETS))
+def test_slot_off_cases_fail_on_release_1_1(revision):
+    _, folder, rule_log = ECO1_SETS[revision]
+    assert len(read_stimulus(folder / "slot_off" / "stim.hex")) < 2000
+    assert check_case(folder / "slot_off", rule_log=rule_log) != []
+
+
+def test_eco1_designs_run_every_eco1_case():
+    for revision, json_name in (("base", "izola_acl_eco1.json"), ("log", "izola_acl_log_eco1.json")):
+        cases, folder, _ = ECO1_SETS[revision]
+        design = json.loads((ROOT / "designs" / json_name).read_text())
+        root = folder.relative_to(ROOT)
+        runs = [re.fullmatch(rf"\+case_root={root} \+test=(\w+)", run)[1]
+                for run in design["bench"]["plusargs"]]
+        assert runs == list(cases) and len(runs) <= 12
+        assert set(runs) == {path.name for path in folder.iterdir() if path.is_dir() and path.name != "log"}

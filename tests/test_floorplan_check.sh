@@ -1,13 +1,20 @@
 #!/usr/bin/env bash
 # The scan chain item of checks/floorplan_check.py must pass on a placed database and fail on
-# copies of it with a flop moved to the end of another chain and with a flop on no chain
+# copies of it with a flop moved to the end of another chain and with a flop on no chain. Given
+# the list of cells that an ECO added, the database is the ECO'd one, whose chains may lie five
+# flops apart: the item must pass on it and fail on a copy with one chain six flops over.
 #
-#   tests/test_floorplan_check.sh DB [CONFIG]
+#   tests/test_floorplan_check.sh DB [CONFIG [ADDED]]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-db=${1:?usage: tests/test_floorplan_check.sh DB [CONFIG]}
+db=${1:?usage: tests/test_floorplan_check.sh DB [CONFIG [ADDED]]}
 config=${2:-flow/izola_acl.mk}
+added=${3:-}
+eco_options=()
+if [ -n "$added" ]; then
+    eco_options=(--added "$added" --chain-spread 5)
+fi
 if [ ! -f "$db" ]; then
     echo "test_floorplan_check: no database $db"
     exit 1
@@ -77,6 +84,26 @@ def unbalance(chains):
            f"({len(chains[source]) - 1} flops) to the end of chain {target} ({len(chains[target]) - 1})"
 
 
+def spread(chains):
+    # A flop moved from a chain longer than the shortest to a longest one leaves that one a flop
+    # further from the shortest than any chain was.
+    lengths = {chain: len(links) - 1 for chain, links in chains.items()}
+    shortest = min(lengths.values())
+    longest = max(lengths.values())
+    source = next((chain for chain in chains if shortest < lengths[chain] < longest),
+                  next(chain for chain in chains if lengths[chain] == longest))
+    target = next(chain for chain in chains if chain != source and lengths[chain] == longest)
+    net, pin, end = chains[source][-2]
+    end_net, end_pin, _ = chains[source][-1]
+    target_net, target_pin, _ = chains[target][-1]
+    flop = end.getInst()
+    move(end_pin, net)
+    move(pin, target_net)
+    move(target_pin, end_net)
+    return f"moved {flop.getName()} from the end of chain {source} ({lengths[source]} flops) to the end " \
+           f"of chain {target} ({lengths[target]}), {lengths[target] + 1 - shortest} flops over the shortest"
+
+
 def drop(chains):
     links = chains[0]
     index = len(links) // 2
@@ -99,7 +126,7 @@ def main():
     while block.findBTerm(f"scan_in[{chain}]") is not None:
         chains[chain] = chain_links(block, chain)
         chain += 1
-    print({"unbalanced": unbalance, "missing": drop}[mode](chains))
+    print({"unbalanced": unbalance, "missing": drop, "spread": spread}[mode](chains))
     design.writeDb(target)
 
 
@@ -125,7 +152,7 @@ fail() {
 expect() {
     local name=$1 status=$2 pattern=$3 database=$4
     output=$(openroad -python -no_splash -exit -threads 4 checks/floorplan_check.py "$database" \
-        --config "$config" 2>&1)
+        --config "$config" "${eco_options[@]}" 2>&1)
     actual=$?
     line=$(grep -E '^(pass|FAIL)  scan chains ' <<< "$output")
     if ! grep -q '^FLOORPLAN CHECK \(PASS\|FAIL\)$' <<< "$output" || [ -z "$line" ]; then
@@ -155,6 +182,16 @@ damage() {
     tail -n 4 "$work/$mode.log" | sed 's/^/    /'
     return 1
 }
+
+if [ -n "$added" ]; then
+    expect "ECO'd design" pass "^pass  scan chains  *16 chains of" "$db"
+    if damage spread; then
+        expect "chain six flops over" FAIL "not within [0-9]* to [0-9]* flops: chain" "$work/spread.odb"
+    fi
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ] && [ "$passed" -eq 2 ]
+    exit
+fi
 
 expect "placed design" pass "^pass  scan chains  *16 chains of" "$db"
 if damage unbalanced; then
