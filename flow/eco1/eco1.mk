@@ -51,7 +51,7 @@ ECO1_RESULTS = build/orfs/results/asap7/$(REVISION)/eco1
 ECO1_SCRIPTS = flow/eco1/eco1_plan.py flow/eco1/eco1.tcl flow/eco1/spef_without.py
 ORFS_ECO1_VARIANT = $(ORFS) FLOW_VARIANT=eco1
 
-.PHONY: eco1 eco1-gds
+.PHONY: eco1
 
 $(ECO1_STAMPS)/eco.hash: $(STAMPS)/gds.done $(ECO1_STAMPS)/synth.done FORCE
 	$(call write_hash, cat $(STAMPS)/gds.hash $(ECO1_STAMPS)/synth.hash; sha256sum $(FLOW_CONFIGS) \
@@ -61,6 +61,7 @@ $(ECO1_STAMPS)/eco.done: $(ECO1_STAMPS)/eco.hash
 	rm -rf $(ECO1_RESULTS) build/orfs/logs/asap7/$(REVISION)/eco1 build/orfs/reports/asap7/$(REVISION)/eco1 \
 		build/orfs/objects/asap7/$(REVISION)/eco1
 	mkdir -p $(ECO1_RESULTS)
+	date -u +%s > $(ECO1_RESULTS)/6_eco1_started
 	openroad -python -exit -no_splash flow/eco1/eco1_plan.py $(ORFS_RESULTS)/6_final.odb \
 		$(ECO1_SYNTH_RESULTS)/1_2_yosys.v $(ECO1_RESULTS)/6_eco1_edits.tcl
 	IZOLA_ECO1_START_DIR=$(ORFS_RESULTS) IZOLA_ECO1_EDITS=$(ECO1_RESULTS)/6_eco1_edits.tcl \
@@ -71,6 +72,8 @@ $(ECO1_STAMPS)/eco.done: $(ECO1_STAMPS)/eco.hash
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
 	$(ORFS_ECO1_VARIANT) do-6_report
 	$(ORFS_ECO1_VARIANT) do-gds
+	@echo "ECO of $(REVISION) with its final report and GDS: $$(( ($$(date -u +%s) - $$(cat $(ECO1_RESULTS)/6_eco1_started)) / 60 )) minutes" \
+		| tee -a build/orfs/eco1_$(REVISION).log
 	touch $@
 
 eco1: $(ECO1_STAMPS)/eco.done
@@ -86,7 +89,7 @@ ECO1_ADDED = $(ECO1_RESULTS)/6_eco1_added.txt
 ECO1_DESIGN_JSON = designs/$(ECO1_REVISION).json
 ECO1_OWN_CHECKS = eco1-floorplan-check eco1-floorplan-check-test eco1-utilization eco1-slvt-share \
 	eco1-shift-checked eco1-port-registers eco1-scan-shift eco1-xprop
-.PHONY: eco1-own-checks $(ECO1_OWN_CHECKS) eco1-signoff-run signoff-eco1
+.PHONY: eco1-own-checks $(ECO1_OWN_CHECKS) eco1-signoff-run signoff-eco1 eco1-picture
 
 eco1-own-checks:
 	$(MAKE) --no-print-directory -k $(ECO1_OWN_CHECKS)
@@ -131,3 +134,7 @@ signoff-eco1: eco1
 
 signoff-eco1.%:
 	$(MAKE) --no-print-directory REVISION=$* signoff-eco1
+
+# Layout picture of the ECO'd revision (committed with its generator)
+eco1-picture: eco1
+	$(PYTHON_EXE) flow/scripts/layout_picture.py $(ECO1_FINAL_DB) doc/images/$(ECO1_REVISION)_routed.png

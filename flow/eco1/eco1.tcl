@@ -98,6 +98,20 @@ proc izola_set_slack { title pins } {
   return [list $setup $hold]
 }
 
+# Slack and pin of every endpoint under a limit, by the pin's name. Ports are left out.
+proc izola_endpoint_slacks { delay limit } {
+  set slacks [dict create]
+  foreach path [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 200000 \
+      -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if { [string first / $name] >= 0 } {
+      dict set slacks $name [list [get_property $path slack] $pin]
+    }
+  }
+  return $slacks
+}
+
 proc izola_read_spef { spef } {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
@@ -134,6 +148,8 @@ utl::info FLW 913 "Start: [dict size $start_cells] cells, [dict size $start_pins
 
 izola_read_spef $start_dir/6_final.spef
 lassign [izola_slack "Release 1.1"] start_setup start_hold
+set start_hold_slacks [izola_endpoint_slacks min 40]
+set start_setup_slacks [izola_endpoint_slacks max 60]
 
 # Edits
 #
@@ -146,35 +162,37 @@ set new_cells $eco1_new_cells
 utl::info FLW 914 "[llength $new_cells] cells added, [llength $eco1_changed_start_nets] start nets change pins."
 
 # Fill is taken out in a window 8 um around each new cell's planned place
-set dbu [$block getDbUnitsPerMicron]
-set margin [expr {8 * $dbu}]
-set windows {}
-foreach name $new_cells {
-  lassign [[$block findInst $name] getLocation] x y
-  lappend windows [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
-}
-set removed_fill 0
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
-    continue
+proc izola_remove_fill { cells } {
+  set margin [expr {8 * [$::block getDbUnitsPerMicron]}]
+  set windows {}
+  foreach name $cells {
+    lassign [[$::block findInst $name] getLocation] x y
+    lappend windows [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
   }
-  set box [$inst getBBox]
-  foreach window $windows {
-    lassign $window x0 y0 x1 y1
-    if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
-      odb::dbInst_destroy $inst
-      incr removed_fill
-      break
+  set removed 0
+  foreach inst [$::block getInsts] {
+    if { [[$inst getMaster] getType] ne "CORE_SPACER" } {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+        odb::dbInst_destroy $inst
+        incr removed
+        break
+      }
     }
   }
+  utl::info FLW 915 "$removed filler cells removed around [llength $cells] cells."
 }
-utl::info FLW 915 "$removed_fill filler cells removed around the new cells."
+izola_remove_fill $new_cells
 
-# Only cells that the start database lacks may move
-proc izola_legalize { } {
+# Only cells that the given state lacks may move
+proc izola_legalize { kept } {
   set statuses [dict create]
   foreach inst [$::block getInsts] {
-    if { [dict exists $::start_cells [$inst getName]] } {
+    if { [dict exists $kept [$inst getName]] } {
       dict set statuses [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
@@ -185,7 +203,7 @@ proc izola_legalize { } {
   }
   check_placement
 }
-izola_legalize
+izola_legalize $start_cells
 
 # Parasitics: 1.1's extraction for every net whose pins stay, the placement estimate for the rest
 set changed_file $eco_dir/6_eco1_changed_nets.txt
@@ -197,7 +215,8 @@ exec python3 [file dirname [info script]]/spef_without.py $start_dir/6_final.spe
 izola_read_spef $eco_dir/6_eco1_start.spef
 
 # The repair set: the pins of the new flops and gate, the start pins that moved to new nets, and
-# every sink of a clock net that gained pins
+# every sink of a clock net that gained pins. Scan enables are left out: their nets are trees of
+# a hundred pins and more, which a hold buffer would send to the router whole.
 set repair_pins {}
 set clock_nets [list [izola_net $eco1_clock_net] [izola_net slot_off_clk]]
 foreach net $clock_nets {
@@ -205,7 +224,7 @@ foreach net $clock_nets {
     if { [$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK" } {
       set inst [$iterm getInst]
       foreach data [$inst getITerms] {
-        if { [$data isInputSignal] && [[$data getMTerm] getName] in {D SI ENA SE} } {
+        if { [$data isInputSignal] && [[$data getMTerm] getName] in {D SI ENA} } {
           lappend repair_pins [get_pins "[$inst getName]/[[$data getMTerm] getName]"]
         }
       }
@@ -228,6 +247,22 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# and every endpoint that the edits took under a target, or further under it
+proc izola_lowered { before after target } {
+  set pins [dict create]
+  dict for {name entry} $after {
+    lassign $entry slack pin
+    if { $slack < $target && ![string match */SE $name]
+         && (![dict exists $before $name] || $slack < [lindex [dict get $before $name] 0] - 0.5) } {
+      dict set pins $name $pin
+    }
+  }
+  return $pins
+}
+set lowered [dict merge [izola_lowered $start_hold_slacks [izola_endpoint_slacks min 40] $hold_target] \
+  [izola_lowered $start_setup_slacks [izola_endpoint_slacks max 60] $setup_margin]]
+lappend repair_pins {*}[dict values $lowered]
+utl::info FLW 922 "[dict size $lowered] endpoints lowered under a target by the edits."
 set repair_pins [lsort -unique $repair_pins]
 lassign [izola_slack "After the edits"] edit_setup edit_hold
 izola_set_slack "After the edits" $repair_pins
@@ -288,6 +323,45 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 
+# Pins that repair_timing leaves under the target (RSZ-0064) get delay cells of their own in
+# front of them, from HB1 up, at most four in series, and a size that takes setup under its
+# margin is undone.
+proc izola_mend { pins target prefix } {
+  set sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set added 0
+  foreach pin $pins {
+    set start_hold [get_property $pin slack_min]
+    if { $start_hold eq "INF" || $start_hold >= $target } {
+      continue
+    }
+    set cells 0
+    set stopped 0
+    while { [get_property $pin slack_min] < $target && $cells < 4 && !$stopped } {
+      incr added
+      incr cells
+      insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pin -buffer_name ${prefix}_${added}_ \
+        -net_name ${prefix}_net_${added}_
+      set cell [get_full_name [get_cells ${prefix}_${added}_*]]
+      set size 0
+      while { [get_property $pin slack_min] < $target && $size < 3 } {
+        replace_cell $cell [lindex $sizes [expr {$size + 1}]]
+        if { [get_property $pin slack_max] < $::setup_margin } {
+          replace_cell $cell [lindex $sizes $size]
+          set stopped 1
+          break
+        }
+        incr size
+      }
+    }
+    utl::report [format "  %s: %d delay cells, hold %.1f to %.1f ps, setup %.1f ps" [get_full_name $pin] $cells \
+      $start_hold [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  return $added
+}
+set mended [izola_mend $repair_pins $hold_target slot_off_hold]
+utl::info FLW 923 "$mended delay cells put in front of repair-set pins under the target."
+izola_set_slack "After the delay cells" $repair_pins
+
 # No start cell resized or moved
 set changed_cells {}
 foreach inst [$block getInsts] {
@@ -300,39 +374,76 @@ foreach inst [$block getInsts] {
 if { $changed_cells ne {} } {
   utl::error FLW 919 "The repair changed [llength $changed_cells] start cells: [lrange $changed_cells 0 9]"
 }
-izola_legalize
+izola_legalize $start_cells
 
 # Routing: only the nets whose pins changed lose their wires
-proc izola_changed_nets { } {
+proc izola_changed_nets { reference } {
   set nets {}
   foreach net [$::block getNets] {
     if { [$net getSigType] in {POWER GROUND} } {
       continue
     }
     set name [$net getName]
-    if { ![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [izola_net_pins $net] } {
+    if { ![dict exists $reference $name] || [dict get $reference $name] ne [izola_net_pins $net] } {
       lappend nets $net
     }
   }
   return $nets
 }
-set rerouted 0
-foreach net [izola_changed_nets] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+
+# The router can stop with DRT-1231 on pins that it finds no access to, on nets that the ECO
+# did not touch (the sign-off command's closing notes). Those nets lose their wires too, and the
+# route starts again, at most three times.
+proc izola_route { nets report } {
+  set names {}
+  foreach net $nets {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend names [$net getName]
   }
-  incr rerouted
+  utl::info FLW 917 "[llength $names] nets to route."
+  set file [open $::eco_dir/6_eco1_route_[file rootname [file tail $report]].txt w]
+  puts $file [join $names "\n"]
+  close $file
+  global_route -end_incremental
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if { !$failed } {
+      break
+    }
+    incr attempts
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if { $attempts > 3 || $pins eq {} } {
+      utl::error FLW 920 "The ECO's detailed route stopped: $message"
+    }
+    foreach {line pin} $pins {
+      set slash [string last / $pin]
+      set net [[[$::block findInst [string range $pin 0 [expr {$slash - 1}]]] \
+        findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      utl::warn FLW 921 "No access to $pin: net [$net getName] is routed again."
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend names [$net getName]
+    }
+  }
+  if { ![design_is_routed] } {
+    utl::error FLW 918 "The ECO left nets unrouted."
+  }
+  if { [file exists $report] && [file size $report] > 0 } {
+    utl::error FLW 924 "The ECO's detailed route left violations in $report."
+  }
+  filler_placement $::filler_masters
+  global_connect
+  check_placement
+  return $names
 }
-utl::info FLW 917 "$rerouted nets to route."
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco1_drc.rpt -verbose 1
-if { ![design_is_routed] } {
-  utl::error FLW 918 "The ECO left nets unrouted."
-}
-filler_placement $filler_masters
-global_connect
-check_placement
+
+set routed_nets [izola_route [izola_changed_nets $start_pins] $::env(REPORTS_DIR)/6_eco1_drc.rpt]
 
 # extract_parasitics drops the router's patches from the database, so the routed database is
 # written first and extracted in a session of its own.
@@ -354,6 +465,48 @@ izola_extract_apart $eco_dir/6_1_fill.odb 6_eco1_routed
 lassign [izola_slack "After the route"] routed_setup routed_hold
 izola_set_slack "After the route" $repair_pins
 izola_drv "After the route"
+
+# One buffer-only round when an endpoint is under the margin after the route: each such pin gets
+# delay cells up to the target, legalized and routed the same way.
+if { $routed_hold < $hold_margin } {
+  set short_pins {}
+  dict for {name entry} [izola_endpoint_slacks min $hold_margin] {
+    lappend short_pins [lindex $entry 1]
+  }
+  utl::info FLW 925 "[llength $short_pins] endpoints under $hold_margin ps after the route."
+  set round_pins [dict create]
+  foreach net [$block getNets] {
+    if { [$net getSigType] ni {POWER GROUND} } {
+      dict set round_pins [$net getName] [izola_net_pins $net]
+    }
+  }
+  set round_cells [dict create]
+  set short_cells {}
+  foreach inst [$block getInsts] {
+    dict set round_cells [$inst getName] 1
+  }
+  foreach pin $short_pins {
+    lappend short_cells [[[sta::sta_to_db_pin $pin] getInst] getName]
+  }
+  izola_remove_fill $short_cells
+  global_route -start_incremental
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  set mended [izola_mend $short_pins $hold_target slot_off_late]
+  utl::info FLW 926 "$mended delay cells after the route."
+  izola_legalize $round_cells
+  lappend routed_nets {*}[izola_route [izola_changed_nets $round_pins] $::env(REPORTS_DIR)/6_eco1_round_drc.rpt]
+  orfs_write_db $eco_dir/6_1_fill.odb
+  izola_extract_apart $eco_dir/6_1_fill.odb 6_eco1_round
+  lassign [izola_slack "After the round"] routed_setup routed_hold
+  izola_set_slack "After the round" $repair_pins
+  izola_drv "After the round"
+}
+
+set rerouted [llength [lsort -unique $routed_nets]]
+set file [open $eco_dir/6_eco1_routed_nets.txt w]
+puts $file [join [lsort -unique $routed_nets] "\n"]
+close $file
 proc izola_new_cells { } {
   set cells {}
   foreach inst [$::block getInsts] {

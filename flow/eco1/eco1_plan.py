@@ -237,6 +237,11 @@ cells.append(("slot_off_select", "AND3x1_ASAP7_75t_R",
                "Y": "slot_off_select"}))
 cells.append(("slot_off_select_inverter", "INVx1_ASAP7_75t_R",
               {"A": "slot_off_select", "Y": "slot_off_unselected"}))
+# The capture select of stage 1 reaches 256 flops through its own buffers, so it takes the
+# inverted select from a gate of its own, and not from the loaded net above.
+cells.append(("slot_off_capture_select", "NAND3x1_ASAP7_75t_R",
+              {"A": "slot_off_decode_low", "B": "slot_off_decode_high", "C": "slot_off_decode_table",
+               "Y": "slot_off_capture_unselected"}))
 cells.append(("slot_off_opcode_inverter", "INVx1_ASAP7_75t_R",
               {"A": command_qn[508], "Y": "slot_off_opcode_write"}))
 cells.append(("slot_off_write", "NAND2x1_ASAP7_75t_R",
@@ -274,7 +279,7 @@ cells.append(("slot_off_enable", "AND2x2_ASAP7_75t_R",
 
 # Stage 1 capture: no capture when table 19 is read or written
 cells.append(("slot_off_no_capture", "AND2x2_ASAP7_75t_R",
-              {"A": no_capture, "B": "slot_off_unselected", "Y": "slot_off_no_capture"}))
+              {"A": no_capture, "B": "slot_off_capture_unselected", "Y": "slot_off_no_capture"}))
 for bit, flop in sorted(gated.items()):
     old = pin_net(flop, "D")
     if bit < 8:
