@@ -46,8 +46,8 @@ all: gds
 # of content anywhere upstream reruns everything below it, while a touched file reruns nothing.
 define write_hash
 	@mkdir -p $(@D)
-	@{ $(1); } | sha256sum > $@.new.$$$$PPID
-	@if cmp -s $@.new.$$$$PPID $@; then rm $@.new.$$$$PPID; else mv $@.new.$$$$PPID $@; fi
+	@{ $(1); } | sha256sum > $@.new.$$PPID
+	@if cmp -s $@.new.$$PPID $@; then rm $@.new.$$PPID; else mv $@.new.$$PPID $@; fi
 endef
 
 $(STAMPS)/synth.hash: FORCE
