@@ -489,6 +489,10 @@ if { $routed_hold < $hold_margin } {
     lappend short_cells [[[sta::sta_to_db_pin $pin] getInst] getName]
   }
   izola_remove_fill $short_cells
+
+  # Taking the fill out leaves the estimate stale (EST-0104 in run 49's first ECO), so the
+  # parasitics are read again.
+  izola_read_spef $eco_dir/6_eco1_routed.spef
   global_route -start_incremental
   set_dont_use $::env(DONT_USE_CELLS)
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
