@@ -392,44 +392,50 @@ proc izola_changed_nets { reference } {
 }
 
 # The router can stop with DRT-1231 on pins that it finds no access to, on nets that the ECO
-# did not touch (the sign-off command's closing notes). Those nets lose their wires too, and the
-# route starts again, at most three times.
+# did not touch (the sign-off command's closing notes). A route started again in the same
+# session after that stop left 559 shorts in the release run, so the session stops instead and
+# writes those nets down, and make runs the ECO again with their wires destroyed up front.
+set no_access_file $eco_dir/6_eco1_no_access.txt
+set no_access {}
+if { [file exists $no_access_file] } {
+  set file [open $no_access_file]
+  set no_access [lsort -unique [split [string trim [read $file]] "\n"]]
+  close $file
+  utl::info FLW 927 "[llength $no_access] nets without pin access in an earlier attempt are routed again."
+}
+
 proc izola_route { nets report } {
   set names {}
-  foreach net $nets {
+  foreach name $::no_access {
+    lappend nets [izola_net $name]
+  }
+  foreach net [lsort -unique $nets] {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
     lappend names [$net getName]
   }
+  set names [lsort -unique $names]
   utl::info FLW 917 "[llength $names] nets to route."
   set file [open $::eco_dir/6_eco1_route_[file rootname [file tail $report]].txt w]
   puts $file [join $names "\n"]
   close $file
   global_route -end_incremental
-  set attempts 0
-  while 1 {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    incr attempts
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if { $failed } {
     set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if { $attempts > 3 || $pins eq {} } {
-      utl::error FLW 920 "The ECO's detailed route stopped: $message"
-    }
+    set file [open $::no_access_file a]
     foreach {line pin} $pins {
       set slash [string last / $pin]
       set net [[[$::block findInst [string range $pin 0 [expr {$slash - 1}]]] \
         findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      utl::warn FLW 921 "No access to $pin: net [$net getName] is routed again."
-      if { [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-      lappend names [$net getName]
+      puts $file [$net getName]
+      utl::warn FLW 921 "No access to $pin on net [$net getName]."
     }
+    close $file
+    utl::error FLW 920 "The ECO's detailed route stopped ($message), [expr {[llength $pins] / 2}] nets written to $::no_access_file."
   }
   if { ![design_is_routed] } {
     utl::error FLW 918 "The ECO left nets unrouted."
@@ -444,6 +450,7 @@ proc izola_route { nets report } {
 }
 
 set routed_nets [izola_route [izola_changed_nets $start_pins] $::env(REPORTS_DIR)/6_eco1_drc.rpt]
+set no_access {}
 
 # extract_parasitics drops the router's patches from the database, so the routed database is
 # written first and extracted in a session of its own.
