@@ -634,3 +634,80 @@ in run 36 and 9,332 um2 in run 37.
 Latency, macros, outline and pins are the same in both revisions. The
 placement of both in one outline, with each region's density, is recorded
 in the runs table.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds table 19, one disable bit per slot (Izola-ACL interface,
+Slot disable). It is made as a functional ECO on each revision's release
+1.1 final database, since the outline, pins, macros and placement of 1.1
+are frozen and the change is small. The frozen RTL, bench, constraints and
+flow stay as they are, so ``make`` rebuilds 1.1's databases, and the RTL
+and bench change is a patch (``eco/rtl.patch``, ``eco/tb.patch``) that make
+applies to a copy under ``build/eco1/src``.
+
+**RTL.** ``izola_ingress`` holds table 19 (``slot_off``, 8 flops behind a
+clock gate of its own, opened by a write or by ``rst_q``) and its copy in
+the lookup's state at E1 (``slot_off_e1``, 8 flops on the free-running
+clock, like ``control_e1``). The top ANDs ``control_e1.enable`` with the
+inverse of ``slot_off_e1[slot_e1]``, and both ``izola_rule_match`` and
+``izola_rule_log`` take that enable, so a disabled lookup gives the first
+row of the result table and is never logged, while the LFSR still steps.
+``izola_vector_pipe`` captures the word into stage 1 for a read or write
+of table 19, as for the control word.
+
+**Cells.** The ECO adds the cells in the table below, by name, to the 1.1
+database. The registers keep the names that synthesis gives them in the
+patched RTL, so that the equivalence check pairs them. The rest are named
+``slot_off_*``.
+
+===============================================  =====  ==================================
+Function                                         Cells  Kind
+===============================================  =====  ==================================
+table 19 and its copy at E1                      16     SDFHx1 scan flops
+table 19 clock gate                              1      ICGx2, test enable ``scan_en``
+table 19 select and write enable                 9      decode of bits 511:503, ``rst_q``
+write data, cleared by ``rst_q``                 9      eight NOR2, an inverter of ``rst_q``
+word for read-back and for the E1 copy           8      INV
+enable of the lookup                             8      seven AO22 for the 8-to-1 select
+                                                        on ``slot_e1``, one AND2
+stage 1 capture and read-back                    42     AND2 and AO22 on stage 1's D pins
+===============================================  =====  ==================================
+
+The stage 1 change needs more cells than the RTL suggests. Synthesis
+folded the capture of the control word and the offsets into each bit of
+stage 1 in one of two ways. The 217 bits that read back zero for both
+tables load AND(bit, no capture), with one "no capture" net for all of
+them, and that net gets an AND with "not table 19" (one cell, fed by a
+NAND3 of its own from the decode). The 39
+bits that read back the offsets use "table 0 or 1" simplified to bit 503,
+which table 19 also sets, so their D pins are gated instead: an AND2 for
+each of the 33 such bits between 8 and 48, and an AO22 for each of bits 7
+to 0, which take the word.
+
+**Placement.** Each new cell starts at the mean place of the cells it
+connects, and the legaliser moves only the new cells, with every start
+cell locked. Fill is removed in a window 8 um around each new cell's
+planned place and put back after routing. The new logic sits in the west
+end of the band next to the control word, the E0 register and stage 1,
+except the enable's AND, which sits between the select and the first
+register of the enable's pipeline in the rule-match unit.
+
+**Scan.** The 16 new flops join the four chains whose flops lie nearest to
+them, four to a chain, each group after the chain's flop nearest to it,
+so that no chain wire crosses the band. The chains are then up to five
+flops apart, and the floorplan check takes that band on the ECO'd
+database.
+
+**Clock.** The table 19 clock gate and the eight E1 copies hang on the
+leaf clock net of ``control_e1[0]`` (``clknet_leaf_1_clk_regs`` in both
+revisions' 1.1 databases), and the gate drives the eight table 19 flops.
+
+**Repair and routing.** The ECO repairs with 1.1's closure margins: 30%
+slew margin on the new nets, a 14 ps hold target, and the nets whose pins
+change estimated from placement instead of their old extraction. Hold
+buffers may go on the nets into the repair set: the pins of the new cells,
+the start pins moved onto new nets, and every data pin of a cell on a
+clock net that gained sinks. Only the nets whose pins changed lose their
+wires and are routed again. After routing, the ECO extracts, checks hold
+at FF and runs one buffer-only round if an endpoint is under 10 ps.

@@ -57,15 +57,14 @@ sources.VDD = [["M9", 26.560, 25.960], ["M9", 26.560, 27.560], ["M9", 26.560, 29
 sources.VSS = [["M9", 4.685, 2.951], ["M9", 4.685, 4.551], ["M9", 4.685, 6.151], ["M9", 4.685, 7.751], ["M9", 4.685, 9.351], ["M9", 4.685, 10.951], ["M9", 4.685, 12.551], ["M9", 4.685, 14.151], ["M9", 10.935, 2.951], ["M9", 10.935, 4.551], ["M9", 10.935, 6.151], ["M9", 10.935, 7.751], ["M9", 10.935, 9.351], ["M9", 10.935, 10.951], ["M9", 10.935, 12.551], ["M9", 10.935, 14.151], ["M9", 4.685, 50.960], ["M9", 4.685, 52.560], ["M9", 4.685, 54.160], ["M9", 4.685, 55.760], ["M9", 4.685, 57.360], ["M9", 4.685, 58.960], ["M9", 4.685, 60.560], ["M9", 4.685, 62.160], ["M9", 4.685, 63.760], ["M9", 4.685, 65.360], ["M9", 10.935, 50.960], ["M9", 10.935, 52.560], ["M9", 10.935, 54.160], ["M9", 10.935, 55.760], ["M9", 10.935, 57.360], ["M9", 10.935, 58.960], ["M9", 10.935, 60.560], ["M9", 10.935, 62.160], ["M9", 10.935, 63.760], ["M9", 10.935, 65.360], ["M9", 4.685, 100.960], ["M9", 4.685, 102.560], ["M9", 4.685, 104.160], ["M9", 4.685, 105.760], ["M9", 4.685, 107.360], ["M9", 4.685, 108.960], ["M9", 4.685, 110.560], ["M9", 4.685, 112.160], ["M9", 4.685, 113.760], ["M9", 4.685, 115.360], ["M9", 10.935, 100.960], ["M9", 10.935, 102.560], ["M9", 10.935, 104.160], ["M9", 10.935, 105.760], ["M9", 10.935, 107.360], ["M9", 10.935, 108.960], ["M9", 10.935, 110.560], ["M9", 10.935, 112.160], ["M9", 10.935, 113.760], ["M9", 10.935, 115.360], ["M9", 4.685, 150.960], ["M9", 4.685, 152.560], ["M9", 4.685, 154.160], ["M9", 4.685, 155.760], ["M9", 4.685, 157.360], ["M9", 4.685, 158.960], ["M9", 4.685, 160.560], ["M9", 4.685, 162.160], ["M9", 10.935, 150.960], ["M9", 10.935, 152.560], ["M9", 10.935, 154.160], ["M9", 10.935, 155.760], ["M9", 10.935, 157.360], ["M9", 10.935, 158.960], ["M9", 10.935, 160.560], ["M9", 10.935, 162.160], ["M9", 54.685, 2.951], ["M9", 54.685, 4.551], ["M9", 54.685, 6.151], ["M9", 54.685, 7.751], ["M9", 54.685, 9.351], ["M9", 54.685, 10.951], ["M9", 54.685, 12.551], ["M9", 54.685, 14.151], ["M9", 60.935, 2.951], ["M9", 60.935, 4.551], ["M9", 60.935, 6.151], ["M9", 60.935, 7.751], ["M9", 60.935, 9.351], ["M9", 60.935, 10.951], ["M9", 60.935, 12.551], ["M9", 60.935, 14.151], ["M9", 54.685, 50.960], ["M9", 54.685, 52.560], ["M9", 54.685, 54.160], ["M9", 54.685, 55.760], ["M9", 54.685, 57.360], ["M9", 54.685, 58.960], ["M9", 54.685, 60.560], ["M9", 54.685, 62.160], ["M9", 54.685, 63.760], ["M9", 54.685, 65.360], ["M9", 60.935, 50.960], ["M9", 60.935, 52.560], ["M9", 60.935, 54.160], ["M9", 60.935, 55.760], ["M9", 60.935, 57.360], ["M9", 60.935, 58.960], ["M9", 60.935, 60.560], ["M9", 60.935, 62.160], ["M9", 60.935, 63.760], ["M9", 60.935, 65.360], ["M9", 54.685, 100.960], ["M9", 54.685, 102.560], ["M9", 54.685, 104.160], ["M9", 54.685, 105.760], ["M9", 54.685, 107.360], ["M9", 54.685, 108.960], ["M9", 54.685, 110.560], ["M9", 54.685, 112.160], ["M9", 54.685, 113.760], ["M9", 54.685, 115.360], ["M9", 60.935, 100.960], ["M9", 60.935, 102.560], ["M9", 60.935, 104.160], ["M9", 60.935, 105.760], ["M9", 60.935, 107.360], ["M9", 60.935, 108.960], ["M9", 60.935, 110.560], ["M9", 60.935, 112.160], ["M9", 60.935, 113.760], ["M9", 60.935, 115.360], ["M9", 54.685, 150.960], ["M9", 54.685, 152.560], ["M9", 54.685, 154.160], ["M9", 54.685, 155.760], ["M9", 54.685, 157.360], ["M9", 54.685, 158.960], ["M9", 54.685, 160.560], ["M9", 54.685, 162.160], ["M9", 60.935, 150.960], ["M9", 60.935, 152.560], ["M9", 60.935, 154.160], ["M9", 60.935, 155.760], ["M9", 60.935, 157.360], ["M9", 60.935, 158.960], ["M9", 60.935, 160.560], ["M9", 60.935, 162.160], ["M9", 104.685, 2.951], ["M9", 104.685, 4.551], ["M9", 104.685, 6.151], ["M9", 104.685, 7.751], ["M9", 104.685, 9.351], ["M9", 104.685, 10.951], ["M9", 104.685, 12.551], ["M9", 104.685, 14.151], ["M9", 110.935, 2.951], ["M9", 110.935, 4.551], ["M9", 110.935, 6.151], ["M9", 110.935, 7.751], ["M9", 110.935, 9.351], ["M9", 110.935, 10.951], ["M9", 110.935, 12.551], ["M9", 110.935, 14.151], ["M9", 104.685, 50.960], ["M9", 104.685, 52.560], ["M9", 104.685, 54.160], ["M9", 104.685, 55.760], ["M9", 104.685, 57.360], ["M9", 104.685, 58.960], ["M9", 104.685, 60.560], ["M9", 104.685, 62.160], ["M9", 104.685, 63.760], ["M9", 104.685, 65.360], ["M9", 110.935, 50.960], ["M9", 110.935, 52.560], ["M9", 110.935, 54.160], ["M9", 110.935, 55.760], ["M9", 110.935, 57.360], ["M9", 110.935, 58.960], ["M9", 110.935, 60.560], ["M9", 110.935, 62.160], ["M9", 110.935, 63.760], ["M9", 110.935, 65.360], ["M9", 104.685, 100.960], ["M9", 104.685, 102.560], ["M9", 104.685, 104.160], ["M9", 104.685, 105.760], ["M9", 104.685, 107.360], ["M9", 104.685, 108.960], ["M9", 104.685, 110.560], ["M9", 104.685, 112.160], ["M9", 104.685, 113.760], ["M9", 104.685, 115.360], ["M9", 110.935, 100.960], ["M9", 110.935, 102.560], ["M9", 110.935, 104.160], ["M9", 110.935, 105.760], ["M9", 110.935, 107.360], ["M9", 110.935, 108.960], ["M9", 110.935, 110.560], ["M9", 110.935, 112.160], ["M9", 110.935, 113.760], ["M9", 110.935, 115.360], ["M9", 104.685, 150.960], ["M9", 104.685, 152.560], ["M9", 104.685, 154.160], ["M9", 104.685, 155.760], ["M9", 104.685, 157.360], ["M9", 104.685, 158.960], ["M9", 104.685, 160.560], ["M9", 104.685, 162.160], ["M9", 110.935, 150.960], ["M9", 110.935, 152.560], ["M9", 110.935, 154.160], ["M9", 110.935, 155.760], ["M9", 110.935, 157.360], ["M9", 110.935, 158.960], ["M9", 110.935, 160.560], ["M9", 110.935, 162.160], ["M9", 154.685, 2.951], ["M9", 154.685, 4.551], ["M9", 154.685, 6.151], ["M9", 154.685, 7.751], ["M9", 154.685, 9.351], ["M9", 154.685, 10.951], ["M9", 154.685, 12.551], ["M9", 154.685, 14.151], ["M9", 160.935, 2.951], ["M9", 160.935, 4.551], ["M9", 160.935, 6.151], ["M9", 160.935, 7.751], ["M9", 160.935, 9.351], ["M9", 160.935, 10.951], ["M9", 160.935, 12.551], ["M9", 160.935, 14.151], ["M9", 154.685, 50.960], ["M9", 154.685, 52.560], ["M9", 154.685, 54.160], ["M9", 154.685, 55.760], ["M9", 154.685, 57.360], ["M9", 154.685, 58.960], ["M9", 154.685, 60.560], ["M9", 154.685, 62.160], ["M9", 154.685, 63.760], ["M9", 154.685, 65.360], ["M9", 160.935, 50.960], ["M9", 160.935, 52.560], ["M9", 160.935, 54.160], ["M9", 160.935, 55.760], ["M9", 160.935, 57.360], ["M9", 160.935, 58.960], ["M9", 160.935, 60.560], ["M9", 160.935, 62.160], ["M9", 160.935, 63.760], ["M9", 160.935, 65.360], ["M9", 154.685, 100.960], ["M9", 154.685, 102.560], ["M9", 154.685, 104.160], ["M9", 154.685, 105.760], ["M9", 154.685, 107.360], ["M9", 154.685, 108.960], ["M9", 154.685, 110.560], ["M9", 154.685, 112.160], ["M9", 154.685, 113.760], ["M9", 154.685, 115.360], ["M9", 160.935, 100.960], ["M9", 160.935, 102.560], ["M9", 160.935, 104.160], ["M9", 160.935, 105.760], ["M9", 160.935, 107.360], ["M9", 160.935, 108.960], ["M9", 160.935, 110.560], ["M9", 160.935, 112.160], ["M9", 160.935, 113.760], ["M9", 160.935, 115.360], ["M9", 154.685, 150.960], ["M9", 154.685, 152.560], ["M9", 154.685, 154.160], ["M9", 154.685, 155.760], ["M9", 154.685, 157.360], ["M9", 154.685, 158.960], ["M9", 154.685, 160.560], ["M9", 154.685, 162.160], ["M9", 160.935, 150.960], ["M9", 160.935, 152.560], ["M9", 160.935, 154.160], ["M9", 160.935, 155.760], ["M9", 160.935, 157.360], ["M9", 160.935, 158.960], ["M9", 160.935, 160.560], ["M9", 160.935, 162.160], ["M9", 204.685, 2.951], ["M9", 204.685, 4.551], ["M9", 204.685, 6.151], ["M9", 204.685, 7.751], ["M9", 204.685, 9.351], ["M9", 204.685, 10.951], ["M9", 204.685, 12.551], ["M9", 204.685, 14.151], ["M9", 210.935, 2.951], ["M9", 210.935, 4.551], ["M9", 210.935, 6.151], ["M9", 210.935, 7.751], ["M9", 210.935, 9.351], ["M9", 210.935, 10.951], ["M9", 210.935, 12.551], ["M9", 210.935, 14.151], ["M9", 204.685, 50.960], ["M9", 204.685, 52.560], ["M9", 204.685, 54.160], ["M9", 204.685, 55.760], ["M9", 204.685, 57.360], ["M9", 204.685, 58.960], ["M9", 204.685, 60.560], ["M9", 204.685, 62.160], ["M9", 204.685, 63.760], ["M9", 204.685, 65.360], ["M9", 210.935, 50.960], ["M9", 210.935, 52.560], ["M9", 210.935, 54.160], ["M9", 210.935, 55.760], ["M9", 210.935, 57.360], ["M9", 210.935, 58.960], ["M9", 210.935, 60.560], ["M9", 210.935, 62.160], ["M9", 210.935, 63.760], ["M9", 210.935, 65.360], ["M9", 204.685, 100.960], ["M9", 204.685, 102.560], ["M9", 204.685, 104.160], ["M9", 204.685, 105.760], ["M9", 204.685, 107.360], ["M9", 204.685, 108.960], ["M9", 204.685, 110.560], ["M9", 204.685, 112.160], ["M9", 204.685, 113.760], ["M9", 204.685, 115.360], ["M9", 210.935, 100.960], ["M9", 210.935, 102.560], ["M9", 210.935, 104.160], ["M9", 210.935, 105.760], ["M9", 210.935, 107.360], ["M9", 210.935, 108.960], ["M9", 210.935, 110.560], ["M9", 210.935, 112.160], ["M9", 210.935, 113.760], ["M9", 210.935, 115.360], ["M9", 204.685, 150.960], ["M9", 204.685, 152.560], ["M9", 204.685, 154.160], ["M9", 204.685, 155.760], ["M9", 204.685, 157.360], ["M9", 204.685, 158.960], ["M9", 204.685, 160.560], ["M9", 204.685, 162.160], ["M9", 210.935, 150.960], ["M9", 210.935, 152.560], ["M9", 210.935, 154.160], ["M9", 210.935, 155.760], ["M9", 210.935, 157.360], ["M9", 210.935, 158.960], ["M9", 210.935, 160.560], ["M9", 210.935, 162.160], ["M9", 254.685, 2.951], ["M9", 254.685, 4.551], ["M9", 254.685, 6.151], ["M9", 254.685, 7.751], ["M9", 254.685, 9.351], ["M9", 254.685, 10.951], ["M9", 254.685, 12.551], ["M9", 254.685, 14.151], ["M9", 254.685, 50.960], ["M9", 254.685, 52.560], ["M9", 254.685, 54.160], ["M9", 254.685, 55.760], ["M9", 254.685, 57.360], ["M9", 254.685, 58.960], ["M9", 254.685, 60.560], ["M9", 254.685, 62.160], ["M9", 254.685, 63.760], ["M9", 254.685, 65.360], ["M9", 254.685, 100.960], ["M9", 254.685, 102.560], ["M9", 254.685, 104.160], ["M9", 254.685, 105.760], ["M9", 254.685, 107.360], ["M9", 254.685, 108.960], ["M9", 254.685, 110.560], ["M9", 254.685, 112.160], ["M9", 254.685, 113.760], ["M9", 254.685, 115.360], ["M9", 254.685, 150.960], ["M9", 254.685, 152.560], ["M9", 254.685, 154.160], ["M9", 254.685, 155.760], ["M9", 254.685, 157.360], ["M9", 254.685, 158.960], ["M9", 254.685, 160.560], ["M9", 254.685, 162.160]]
 
 # The ECO starts from release 1.1's final database as make rebuilds it, and keeps its ports,
-# pins, outline, placement and clock tree. Exceptions, each with its reason:
-# - FILLER*: fill is removed in a window around the change and put back after it;
-# - the new registers of table 19 and their clock gate are new sinks on the clock nets next to
-#   them (clock_tree).
+# pins, outline, placement and clock tree. The one exception: the new registers of table 19
+# and their clock gate are new sinks on the clock nets next to them (clock_tree). The fill that
+# the ECO takes out and puts back is not counted as a change.
 [frozen]
 start = "build/orfs/results/asap7/izola_acl/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER*", "*slot_off*"]
-reason = "fill is removed around the change and put back; the new table 19 registers and their clock gate are new sinks of the clock tree"
+except = ["*slot_off*"]
+reason = "the new table 19 registers and their clock gate are new sinks of the clock tree"
 
 # The ECO's own targets
 [[goal]]

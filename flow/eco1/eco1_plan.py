@@ -139,7 +139,7 @@ for name in slot_off_names + slot_off_e1_names + [gate_name]:
 # Start nets
 command_qn = {bit: qn_of(vector_e0_flop(bit)) for bit in list(range(503, 512)) + list(range(8))}
 valid_qn = qn_of("u_ingress.u_stage.valid$_DFF_P_")
-running = qn_of("u_ingress.rst_q$_DFF_P_")
+running_root = qn_of("u_ingress.rst_q$_DFF_P_")
 slot_true = [true_net(f"slot_e1[{bit}]", f"u_extract.slot_e1[{bit}]$_DFF_P_") for bit in range(3)]
 slot_qn = [qn_of(f"u_extract.slot_e1[{bit}]$_DFF_P_") for bit in range(3)]
 enable_net = true_net("control_e1[0]", "u_ingress.control_e1[0]$_DFF_P_")
@@ -149,6 +149,34 @@ if not enable_loads or any(not master(iterm).startswith("SDFH") or iterm.getMTer
     fail("control_e1[0] does not feed only flop D pins")
 reference = inst("u_ingress.control_e1[0]$_DFF_P_")
 clock_net = pin_net(reference, "CLK")
+
+
+# The reset's QN net spans the die. Taking a pin on it sends it whole to the router, which took
+# a logging-revision path from it to the east end 11.6 ps past its setup (run 50), so the new
+# cells take the nearest net of its buffer tree that has the same polarity.
+def nearest_leaf(root_net, point):
+    best = (math.inf, root_net)
+    pending = [(root_net, False)]
+    seen = set()
+    while pending:
+        net, inverted = pending.pop()
+        if net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        source = driver(net)
+        if not inverted and net is not root_net and source is not None:
+            place = location(source)
+            distance = math.hypot(place[0] - point[0], place[1] - point[1])
+            if distance < best[0]:
+                best = (distance, net)
+        for iterm in loads(net):
+            name = master(iterm)
+            if name.startswith(BUFFERS + INVERTERS):
+                pending.append((pin_net(iterm.getInst(), "Y"), inverted != name.startswith(INVERTERS)))
+    return best[1]
+
+
+running = nearest_leaf(running_root, location(reference.findITerm("CLK")))
 scan_enable = pin_net(reference, "SE")
 
 # Capture select of stage 1: every flop of the upper half-slice that synthesis gave a synchronous
@@ -225,12 +253,15 @@ rst_q_true = "slot_off_reset"
 cells.append(("slot_off_reset_inverter", "INVx1_ASAP7_75t_R", {"A": running, "Y": rst_q_true}))
 
 # Table 19 select and write enable: valid, kind 1, opcode 0 or 1, table 10011
-cells.append(("slot_off_decode_low", "AND4x1_ASAP7_75t_R",
+# The decode and the capture select are on stage 1's capture path, which the first ECOs of the
+# release run left 21.2 ps short at stage 1 at SS (run 49): they take SLVT and the stronger
+# sizes.
+cells.append(("slot_off_decode_low", "AND4x1_ASAP7_75t_SL",
               {"A": command_qn[511], "B": command_qn[509], "C": command_qn[506], "D": command_qn[505],
                "Y": "slot_off_decode_low"}))
-cells.append(("slot_off_decode_high", "NOR3x1_ASAP7_75t_R",
+cells.append(("slot_off_decode_high", "NOR3x1_ASAP7_75t_SL",
               {"A": valid_qn, "B": command_qn[510], "C": command_qn[507], "Y": "slot_off_decode_high"}))
-cells.append(("slot_off_decode_table", "NOR2x1_ASAP7_75t_R",
+cells.append(("slot_off_decode_table", "NOR2x1_ASAP7_75t_SL",
               {"A": command_qn[504], "B": command_qn[503], "Y": "slot_off_decode_table"}))
 cells.append(("slot_off_select", "AND3x1_ASAP7_75t_R",
               {"A": "slot_off_decode_low", "B": "slot_off_decode_high", "C": "slot_off_decode_table",
@@ -239,7 +270,7 @@ cells.append(("slot_off_select_inverter", "INVx1_ASAP7_75t_R",
               {"A": "slot_off_select", "Y": "slot_off_unselected"}))
 # The capture select of stage 1 reaches 256 flops through its own buffers, so it takes the
 # inverted select from a gate of its own, and not from the loaded net above.
-cells.append(("slot_off_capture_select", "NAND3x1_ASAP7_75t_R",
+cells.append(("slot_off_capture_select", "NAND3x2_ASAP7_75t_SL",
               {"A": "slot_off_decode_low", "B": "slot_off_decode_high", "C": "slot_off_decode_table",
                "Y": "slot_off_capture_unselected"}))
 cells.append(("slot_off_opcode_inverter", "INVx1_ASAP7_75t_R",
@@ -248,7 +279,10 @@ cells.append(("slot_off_write", "NAND2x1_ASAP7_75t_R",
               {"A": "slot_off_select", "B": "slot_off_opcode_write", "Y": "slot_off_write_n"}))
 cells.append(("slot_off_gate_enable", "NAND2x1_ASAP7_75t_R",
               {"A": running, "B": "slot_off_write_n", "Y": "slot_off_gate_enable"}))
-cells.append((gate_name, GATE, {"CLK": clock_net, "ENA": "slot_off_gate_enable", "SE": scan_enable,
+# The 17 new scan-enable pins hang on a buffer of their own. On the start net itself they took
+# nine pins of the logging revision to 324.6 ps of slew at SS against 320 ps (run 50).
+cells.append(("slot_off_scan_enable_buffer", "BUFx4_ASAP7_75t_R", {"A": scan_enable, "Y": "slot_off_scan_enable"}))
+cells.append((gate_name, GATE, {"CLK": clock_net, "ENA": "slot_off_gate_enable", "SE": "slot_off_scan_enable",
                                 "GCLK": "slot_off_clk"}))
 
 # Table 19 and the lookup's copy at E1
@@ -256,11 +290,11 @@ for bit in range(8):
     cells.append((f"slot_off_data_{bit}", "NOR2x1_ASAP7_75t_R",
                   {"A": command_qn[bit], "B": rst_q_true, "Y": f"slot_off_data_{bit}"}))
     cells.append((slot_off_names[bit], FLOP, {"CLK": "slot_off_clk", "D": f"slot_off_data_{bit}",
-                                             "SE": scan_enable, "QN": f"slot_off_qn_{bit}"}))
+                                             "SE": "slot_off_scan_enable", "QN": f"slot_off_qn_{bit}"}))
     cells.append((f"slot_off_inverter_{bit}", "INVx1_ASAP7_75t_R",
                   {"A": f"slot_off_qn_{bit}", "Y": f"slot_off_{bit}"}))
     cells.append((slot_off_e1_names[bit], FLOP, {"CLK": clock_net, "D": f"slot_off_{bit}",
-                                                "SE": scan_enable, "QN": f"slot_off_e1_qn_{bit}"}))
+                                                "SE": "slot_off_scan_enable", "QN": f"slot_off_e1_qn_{bit}"}))
 
 # Enable of the lookup: control_e1 enable AND NOT slot_off_e1[slot_e1]. The select tree takes
 # the copies' QN, so it gives the inverted bit.
@@ -278,7 +312,7 @@ cells.append(("slot_off_enable", "AND2x2_ASAP7_75t_R",
               {"A": enable_net, "B": level[0], "Y": "slot_off_lookup_enable"}))
 
 # Stage 1 capture: no capture when table 19 is read or written
-cells.append(("slot_off_no_capture", "AND2x2_ASAP7_75t_R",
+cells.append(("slot_off_no_capture", "AND2x6_ASAP7_75t_SL",
               {"A": no_capture, "B": "slot_off_capture_unselected", "Y": "slot_off_no_capture"}))
 for bit, flop in sorted(gated.items()):
     old = pin_net(flop, "D")
