@@ -283,3 +283,80 @@ in the plan and in Izola-ACL specification, Outline.
        42,777 to 43,003 um2.
      - The die-area goal of the locked limits (42,777 to 43,003 um2)
        passed in runs 43 and 44 with 42,778 um2.
+
+Review of the release 1.2 ECO
+-----------------------------
+
+The plan's section on release 1.2 was reviewed against the requirements,
+the plan and the released interface, looking for faults in ordinary
+operation, at resets and mode changes, and against the budgets. The fixes
+are in the plan, in Izola-ACL interface, Slot disable, and in Izola-ACL
+specification, Release 1.2 ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 29 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - 16
+     - The first draft put the disable bits in control word bits 9:2. A
+       1.1 driver that writes enable 1 and leaves bits 255:2 as its packet
+       buffer holds them (all ones, say) writes a clean control word in
+       1.1, since a narrow table ignores the unused bits, while in 1.2 the
+       same packet would disable all eight slots.
+     - serious
+     - The bits live in a new one-word table 19, a no-op in 1.1, reset to
+       0 with the control word. Tables 20 to 31 stay no-ops.
+     - Bench run ``slot_off`` of both ECO configurations: control writes
+       with all of bits 255:2 set leave every slot enabled, reads and
+       writes of table 19 with junk in bits 255:8 follow the
+       previous-word rule, and tables 20 to 31 (and opcodes 2 and 3 to
+       table 19) touch nothing. The run fails on the 1.1 RTL (244 failed
+       checks in the base revision, 388 in the logging revision).
+   * - 17
+     - The ECO repaired hold on placement estimates and went straight from
+       route to fill. A path between two neighbouring new flops repaired to
+       10 ps can end near 2 ps once routed, and existing sinks on a clock
+       net that gained pins get new arrivals that nobody repairs.
+     - moderate
+     - The ECO repairs with 1.1's closure margins (14 ps hold target, 30%
+       slew margin, changed nets estimated), its repair set takes every
+       pin of a cell on a clock net that gained sinks, and after routing
+       it extracts, checks hold at FF and runs one buffer-only round if an
+       endpoint is under 10 ps.
+     - The ECO's log: in run 49 the repair set read +14.4 ps before the
+       route and -1.5 ps after it (a new flop's scan input), the round's
+       two delay cells took it to +18.4 ps, and sign-off read hold at FF
+       +10.8 ps (run 50: +15.8, -0.1, +18.3 and +10.5 ps). Sign-off of both
+       ECO'd revisions passed hold in every mode and corner.
+   * - 18
+     - Fill was removed only where the new cells go, and repair ran after
+       the only legalisation. Its buffers land on sites still covered by
+       fill, and a sizing repair widens a locked start cell into its
+       neighbour.
+     - moderate
+     - Fill is removed in a window around each new cell, repair buffers
+       and sizes new cells only, and the legaliser then moves only the new
+       cells, with every start cell locked. The ECO fails if any start
+       cell's master or place changed.
+     - Sign-off's ``frozen`` check on runs 49 and 50: placement, clock
+       tree, pins, pin order, ports and outline unchanged (the clock tree
+       with the 17 listed new sinks), ``cells_moved`` and ``cells_resized``
+       0; ``placement`` (legal, taps) passed. The check failed only on its
+       exception list, which named fill.
+   * - 19
+     - One new flop in each of the 16 location-stitched chains would add
+       two nets of 150 to 240 um across the band to each chain that serves
+       the east end, about 2.5 to 3 mm of scan wire.
+     - moderate
+     - The new flops join the four chains that pass nearest to them, four
+       to a chain. The chains may then be five flops apart, and the
+       floorplan check takes that band on the ECO'd databases.
+     - Floorplan check on run 49's database: 16 chains of 643 to 647
+       flops, within five of each other, and its test fails a copy with a
+       chain six flops over (649). Scan shift simulation and the logging
+       revision's check: see Izola-ACL runs, Release 1.2 ECO.

@@ -78,6 +78,35 @@ The two 1.1 revisions are pin-identical, 1,065 pins alike by
 that of the release build, runs 45 and 46, whose views are the same files
 as runs 43 and 44's (SPEF and GDS dates aside).
 
+Release 1.2 is release 1.1 with table 19 (slot disable) added by a
+functional ECO to both revisions' final databases. Outline, pins and
+macros are 1.1's, and so is the place of every cell of 1.1. The views of
+1.2 are built from the ECO'd databases and replace 1.1's whole: a chip
+takes the LEF, netlists, SPEF, Liberty and SDC of one release and one
+revision together, and both revisions from one release. Since the pins do
+not move, a chip laid out with a 1.1 revision takes the 1.2 revisions in
+the same place.
+
+Slot disable (release 1.2)
+--------------------------
+
+Software can take one VPC slot out of service while it rewrites that
+slot's root words and bucket pairs, and the other seven slots keep
+carrying traffic (Izola-ACL interface, Slot disable). The sequence is:
+
+#. write table 19 with bit s set (and the other slots' bits as they are);
+#. rewrite slot s's root words (tables 4 and 8) and bucket pairs (tables
+   12 and 13);
+#. write table 19 with bit s clear.
+
+Lookups of slot s accepted between the two writes get the default verdict
+with match, hit, rule, class and groups 0, as with lookups disabled, and
+are never logged. A lookup accepted before the first write sees none of
+the rewrite, and one accepted after the last write sees all of it. Table
+19 resets to 0, so software written for 1.1, which has no reason to write
+it, sees no change. The word is separate from the control word, because a
+1.1 driver may leave any value in the control word's unused bits 255:2.
+
 Clocks and modes
 ----------------
 

@@ -1,6 +1,55 @@
 Izola-ACL release notes
 =======================
 
+Release 1.2 (not released)
+--------------------------
+
+Release 1.2 adds table 19, a disable bit for each of the eight VPC slots
+(Izola-ACL interface, Slot disable), to both revisions as a functional ECO
+on release 1.1's final databases. Outline, pins, ports, macros and the
+place of every 1.1 cell stay. The frozen 1.1 RTL, bench, constraints and
+flow are unchanged, so ``make`` rebuilds 1.1's databases first, and the
+RTL and bench change is ``eco/rtl.patch`` and ``eco/tb.patch``, which make
+applies to a copy under ``build/eco1/src``. How the ECO works is given in
+Izola-ACL specification, Release 1.2 ECO, and how it was made and what it
+gave in Izola-ACL runs, Release 1.2 ECO.
+
+It is not signed off. The ECOs of a3ad40f (runs 49 and 50, on runs 47 and
+48, which rebuilt 1.1 with the same DEF, SPEF, netlist and GDS as runs 45
+and 46) gave:
+
+.. code-block:: text
+
+    SIGNOFF FAIL izola_acl_eco1 (not signed off): 27 passed; failed: frozen, slack, record
+    SIGNOFF FAIL izola_acl_log_eco1 (not signed off): 26 passed; failed: frozen, slack, electrical, record
+
+The function is in place: equivalence with the resynthesised patched RTL,
+the RTL check, the patched bench (with ``slot_off``, which fails on the 1.1
+RTL) on RTL and netlist, coverage and mutants pass in both. No cell moved
+or was resized, 292 and 355 nets were routed again (at most 600), and hold
+at FF is +10.8 and +10.5 ps. What fails:
+
+* setup at SS, -21.2 ps in the base revision on a new path from the table
+  field's low bit through the table 19 decode into stage 1's capture
+  select, and -11.6 ps in the logging revision at a rule-log clock gate
+  after the reset's QN net, which the ECO tapped, was routed again whole;
+* slew at nine of the logging revision's new scan-enable pins, 324.6 ps
+  against 320 ps;
+* ``frozen``, only because its exception list named fill, which the check
+  does not count as a change;
+* the record, which has no row for the ECO configurations yet.
+
+The fixes are in 98ddf86 (Izola-ACL runs, Release 1.2 ECO) and had not been
+routed when this note was written. Own checks of runs 49 and 50 are in the
+runs record. The open items stand in ``signoff/pending``.
+
+.. image:: images/izola_acl_log_routed.png
+   :width: 60%
+   :alt: Routed rule-logging revision of release 1.1
+
+The rule-logging revision of release 1.1 (run 44; runs 46 and 48 gave the
+same layout), drawn by ``flow/scripts/layout_picture.py``.
+
 Release 1.1
 -----------
 

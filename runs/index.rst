@@ -56,6 +56,10 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 44   2026-12-24  fb7b59d  GDS, sign-off     +22.3     0       +10.5   0         0       9,080     `outline 1.1`_ (logging)
 45   2026-12-24  f97a3a4  GDS, sign-off     +18.2     0       +11.5   0         0       8,578     `outline 1.1`_ (base, release)
 46   2026-12-24  f97a3a4  GDS, sign-off     +22.3     0       +10.5   0         0       9,080     `outline 1.1`_ (logging, release)
+47   2026-12-25  ce2b22a  GDS               n/a       n/a     n/a     0         n/a     n/a       `eco 1.2`_ (base, 1.1 rebuilt)
+48   2026-12-25  ce2b22a  GDS               n/a       n/a     n/a     0         n/a     n/a       `eco 1.2`_ (logging, 1.1 rebuilt)
+49   2026-12-25  a3ad40f  ECO, sign-off     -21.2     -342.3  +10.8   n/a       0       8,593     `eco 1.2`_ (base ECO on run 47)
+50   2026-12-25  a3ad40f  ECO, sign-off     -11.6     -13.1   +10.5   n/a       0       9,095     `eco 1.2`_ (logging ECO on run 48)
 ===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
@@ -113,7 +117,12 @@ folder at 4,683 sites, with sign-off's readings. Runs 45 and 46 are one
 ``make signoff`` from a clean checkout of f97a3a4 in an empty build
 folder, release 1.1, with sign-off's readings, which equal runs 43 and
 44's (``Release make signoff`` in the record gives the comparison).
-Trials that started from another run's database (the
+Runs 47 and 48 rebuilt release 1.1 by ``make`` from a clean checkout of
+ce2b22a in an empty build folder; they were not signed off, and their DEF,
+SPEF, netlist and GDS equal runs 45 and 46's. Runs 49 and 50 are the
+release 1.2 ECO on them, with sign-off's readings (the hold column is the
+fast corner's). Trials that started from another run's database (the
+release 1.2 ECO trials on runs 45 and 46, the
 ECO trials and the margin trial on run 7, the IR estimate on run 3) have no
 row of their own and are recorded with that run. n/a marks a figure that
 the stage does not give.
@@ -124,3 +133,4 @@ the stage does not give.
 .. _first route: first_route.rst
 .. _closure: closure.rst
 .. _outline 1.1: outline_1_1.rst
+.. _eco 1.2: eco_1_2.rst

@@ -40,7 +40,7 @@ def reached(net):
         master = inst.getMaster().getName()
         if master.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
             found.append((iterm, iterm))
-        elif master.startswith(("BUF", "INV")):
+        elif master.startswith(("BUF", "INV", "HB")):
             for output in inst.getITerms():
                 if output.isOutputSignal() and output.getNet() is not None:
                     found += [(iterm, end) for _, end in reached(output.getNet())]
@@ -84,24 +84,28 @@ def unbalance(chains):
            f"({len(chains[source]) - 1} flops) to the end of chain {target} ({len(chains[target]) - 1})"
 
 
-def spread(chains):
-    # A flop moved from a chain longer than the shortest to a longest one leaves that one a flop
-    # further from the shortest than any chain was.
+def spread(chains, block):
+    # Flops moved from the end of a chain that stays longer than the shortest to the end of a
+    # longest one, until that one is six flops over the shortest.
     lengths = {chain: len(links) - 1 for chain, links in chains.items()}
     shortest = min(lengths.values())
-    longest = max(lengths.values())
-    source = next((chain for chain in chains if shortest < lengths[chain] < longest),
-                  next(chain for chain in chains if lengths[chain] == longest))
-    target = next(chain for chain in chains if chain != source and lengths[chain] == longest)
-    net, pin, end = chains[source][-2]
-    end_net, end_pin, _ = chains[source][-1]
-    target_net, target_pin, _ = chains[target][-1]
-    flop = end.getInst()
-    move(end_pin, net)
-    move(pin, target_net)
-    move(target_pin, end_net)
-    return f"moved {flop.getName()} from the end of chain {source} ({lengths[source]} flops) to the end " \
-           f"of chain {target} ({lengths[target]}), {lengths[target] + 1 - shortest} flops over the shortest"
+    target = max(chains, key=lambda chain: lengths[chain])
+    needed = shortest + 6 - lengths[target]
+    source = next(chain for chain in chains
+                  if chain != target and lengths[chain] - needed > shortest)
+    moved = []
+    for _ in range(needed):
+        net, pin, end = chains[source][-2]
+        end_net, end_pin, _ = chains[source][-1]
+        target_net, target_pin, _ = chains[target][-1]
+        moved.append(end.getInst().getName())
+        move(end_pin, net)
+        move(pin, target_net)
+        move(target_pin, end_net)
+        chains[source] = chain_links(block, source)
+        chains[target] = chain_links(block, target)
+    return f"moved {', '.join(moved)} from the end of chain {source} ({lengths[source]} flops) to the end " \
+           f"of chain {target} ({lengths[target]}), {lengths[target] + needed - shortest} flops over the shortest"
 
 
 def drop(chains):
@@ -126,7 +130,10 @@ def main():
     while block.findBTerm(f"scan_in[{chain}]") is not None:
         chains[chain] = chain_links(block, chain)
         chain += 1
-    print({"unbalanced": unbalance, "missing": drop, "spread": spread}[mode](chains))
+    if mode == "spread":
+        print(spread(chains, block))
+    else:
+        print({"unbalanced": unbalance, "missing": drop}[mode](chains))
     design.writeDb(target)
 
 

@@ -11,47 +11,55 @@ table word each. The block is one flat level, `izola_acl`, on ASAP7 at
 revisions built from one source: the base revision and the rule-logging
 revision (`IZOLA_RULE_LOG`).
 
-<p>
-<img src="doc/images/izola_acl_routed.png" width="49%" alt="Routed base revision: the macro wall along the north edge with its channels, the bucket and class-map macros on the south edge, cell density in blue, the clock tree in red">
-<img src="doc/images/izola_acl_log_routed.png" width="49%" alt="Routed rule-logging revision in the same outline">
-</p>
+<img src="doc/images/izola_acl_routed.png" width="60%" alt="Routed base revision: the macro wall along the north edge with its channels, the bucket and class-map macros on the south edge, cell density in blue, the clock tree in red">
 
-The base revision (left, run 43) and the rule-logging revision (right, run
-44) of release 1.1, drawn from the final databases by
-`flow/scripts/layout_picture.py` (`make picture`); runs 45 and 46 gave the
-same final databases. The ten tall macros form
-the wall along the north edge, and the logic lives in the band along the
-south edge and in the channels between the macros.
+The base revision of release 1.1 (run 43; runs 45 and 47 gave the same
+layout), drawn from its final database by `flow/scripts/layout_picture.py`
+(`make picture`). The ten tall macros form the wall along the north edge,
+and the logic lives in the band along the south edge and in the channels
+between the macros. The rule-logging revision's picture is in the release
+note.
 
 ## Status
 
-Release 1.1 is the build of f97a3a4, runs 45 (base) and 46 (rule logging):
-one `make signoff` from a clean checkout in an empty build folder, in a
-core of 4,683 sites (252.882 x 162.00 um) re-derived from the closed
-design. Both revisions pass the sign-off command and every own check,
-utilization included:
+Release 1.1 (f97a3a4, runs 45 and 46) is the latest release signed off:
+one `make signoff` from a clean checkout in an empty build folder gave
+SIGNOFF PASS in both revisions with every own check passing, and `signoff
+run --release` passed both.
 
-    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+Release 1.2, a disable bit for each of the eight VPC slots (table 19) made
+as a functional ECO on release 1.1's final databases, is not signed off
+yet. Runs 47 and 48 rebuilt release 1.1 from a clean checkout in an empty
+build folder (its DEF, SPEF, netlist and GDS equal runs 45 and 46's), and
+runs 49 and 50 are the ECO on them, which moved, removed and resized no
+cell and routed 292 and 355 nets again. Their sign-off:
 
-`signoff run --release` passed both on the same databases. The record
-(`runs/signoff.csv`) was renewed from runs 43 and 44, the first build at
-this width, whose `make signoff` failed only the record that the smaller
-outline moved; runs 45 and 46 repeat their results and figures.
+    SIGNOFF FAIL izola_acl_eco1 (not signed off): 27 passed; failed: frozen, slack, record
+    SIGNOFF FAIL izola_acl_log_eco1 (not signed off): 26 passed; failed: frozen, slack, electrical, record
+
+Setup missed by 21.2 ps (base) and 11.6 ps (logging) at SS, nine new
+scan-enable pins of the logging revision are 4.6 ps over the slew limit,
+`frozen` failed only on its exception list, and the record has no row for
+the ECO configurations. Equivalence with the resynthesised patched RTL,
+the bench, gate simulation, mutants, layout, DRC, LVS, IR drop and the
+ECO's goals passed. The causes and the fixes, which are committed but not
+yet routed, are in `runs/eco_1_2.rst`, and the open items in
+`signoff/pending`.
 
 | Release | Commit | Outline (core) | Runs | Verdicts |
 | --- | --- | --- | --- | --- |
 | 1.0 | a22731f | 4,858 sites, 262.332 x 162.00 um | 36, 37 | `--release` PASS in both; utilization missed in both |
 | 1.1 | f97a3a4 | 4,683 sites, 252.882 x 162.00 um | 45, 46 | `make signoff` PASS in both, `--release` PASS in both; every own check passes |
+| 1.2 | not released | 1.1's | 49, 50 (ECOs on 47, 48) | FAIL: setup in both, slew in the logging revision, no record |
 
 The release note (`doc/release.rst`) gives each release's verdicts, own
 checks and open items, and `runs/index.rst` the runs and their records.
-The two releases have different outlines: a chip takes both revisions from
-one release (`doc/integration.rst`).
+Releases 1.0 and 1.1 have different outlines: a chip takes both revisions
+from one release (`doc/integration.rst`).
 
 ## Targets and results
 
-All figures come from runs 45 and 46 at f97a3a4. Sign-off figures are those
+These are release 1.1's figures, from runs 45 and 46 at f97a3a4. Sign-off figures are those
 of `signoff run signoff/NAME.toml` in that `make signoff`, and the rest
 come from the project's own checks in the same run. Limits that the
 requirements leave to sign-off are marked as sign-off limits.
@@ -101,9 +109,11 @@ SLVT share and four-state checks on good and bad inputs
 (`tests/test_checks.sh`), the test of the stage comparison
 (`tests/test_stage_compare.sh`), the flow through placement, `signoff run
 --early` on the placed database, and the floorplan check (a miss passes CI
-only while `signoff/pending` lists it). CI (`.ci/run`) passed with an empty
-HOME in about 12 minutes on a fresh clone of ce12098, at low priority
-beside the `--release` runs of runs 45 and 46.
+only while `signoff/pending` lists it). For release 1.2 it also builds the
+patched copy (`make eco1-src`) and runs the ECO configurations' lock,
+design and bench, with the base configuration's mutants. CI (`.ci/run`)
+passed with an empty HOME in 17 minutes on a fresh clone of 5c22762, at low
+priority beside the ECOs of the release folder.
 
 `make signoff` rebuilds both revisions from synthesis to GDS side by side,
 runs the whole sign-off and the project's own checks (`make own-checks`) on
@@ -127,8 +137,19 @@ route guide are the same), the same views, and the same sign-off figures
 but the simulation's run time (`tools/stage_compare.py`; Izola-ACL runs,
 Release 1.1 outline).
 
+`make signoff` also makes release 1.2: it builds the patched copy of the
+RTL and bench (`eco/*.patch` applied under `build/eco1/src`), resynthesises
+it, makes the ECO on each revision's 1.1 final database (`make eco1`,
+`flow/eco1/`), and signs off the two ECO configurations
+(`signoff/izola_acl_eco1.toml`, `signoff/izola_acl_log_eco1.toml`) with the
+own checks on the ECO'd databases (`make eco1-own-checks`), before the
+views of both releases (`make hand-off hand-off-eco1`). The ECO took 46 and
+61 minutes on the two revisions (runs 49 and 50, with the final report and
+GDS; the logging revision's includes a session stopped on DRT-1231), where
+1.1's closure fill step took 63.
+
 A release is built from its commit: `git checkout a22731f && make signoff`
-gives release 1.0 in its own outline.
+gives release 1.0 in its own outline, and f97a3a4 gives release 1.1.
 
 ## Layout of the repository
 
@@ -136,12 +157,13 @@ gives release 1.0 in its own outline.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking bench, SRAM behaviour models, kit cell models for our own simulations |
+| `eco/` | release 1.2's RTL and bench change, as patches on the frozen `rtl/` and `tb/` |
 | `model/` | the Python reference model, table builders and case generators |
-| `tests/cases/` | bench cases, generated by `model/gen_cases.py` and `model/gen_log_cases.py`, and bad inputs for the tests of our checks |
+| `tests/cases/` | bench cases, generated by `model/gen_cases.py`, `model/gen_log_cases.py` and (release 1.2, in `eco1/`) `model/gen_eco1_cases.py`, and bad inputs for the tests of our checks |
 | `tests/` | tests of the project's checks and tools on bad inputs |
 | `tools/` | generators of the pin table and the port budget table in `doc/`, the pin moves between two abstracts, and the stage-by-stage comparison of two builds |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
-| `flow/` | ORFS configuration and the floorplan, power grid, scan, placement and ECO hooks |
+| `flow/` | ORFS configuration and the floorplan, power grid, scan, placement and ECO hooks; `flow/eco1/` the release 1.2 ECO |
 | `checks/` | the project's own checks |
 | `signoff/` | sign-off configurations, the locked limits, open items |
 | `designs/` | design descriptions for sign-off |
