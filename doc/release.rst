@@ -40,8 +40,12 @@ at FF is +10.8 and +10.5 ps. What fails:
 * the record, which has no row for the ECO configurations yet.
 
 The fixes are in 98ddf86 (Izola-ACL runs, Release 1.2 ECO) and had not been
-routed when this note was written. Own checks of runs 49 and 50 are in the
-runs record. The open items stand in ``signoff/pending``.
+routed when this note was written. Every own check passes on runs 49 and
+50: the floorplan check with chains five flops apart at most (643 to 647,
+685 to 689) and its test, utilization 44.7% and 47.3%, SLVT 11.0% and
+12.8%, shift timing, port-register skew, the scan shift through all 16
+chains with 0 mismatches, and the four-state runs of the patched RTL and
+the ECO netlists. The open items stand in ``signoff/pending``.
 
 .. image:: images/izola_acl_log_routed.png
    :width: 60%

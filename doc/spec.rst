@@ -666,6 +666,7 @@ Function                                         Cells  Kind
 ===============================================  =====  ==================================
 table 19 and its copy at E1                      16     SDFHx1 scan flops
 table 19 clock gate                              1      ICGx2, test enable ``scan_en``
+scan enable of the 17 new flop and gate pins     1      BUFx4 on ``control_e1[0]``'s net
 table 19 select and write enable                 9      decode of bits 511:503, ``rst_q``
 write data, cleared by ``rst_q``                 9      eight NOR2, an inverter of ``rst_q``
 word for read-back and for the E1 copy           8      INV
@@ -679,7 +680,9 @@ folded the capture of the control word and the offsets into each bit of
 stage 1 in one of two ways. The 217 bits that read back zero for both
 tables load AND(bit, no capture), with one "no capture" net for all of
 them, and that net gets an AND with "not table 19" (one cell, fed by a
-NAND3 of its own from the decode). The 39
+NAND3 of its own from the decode). The decode and these two cells are
+SLVT at the stronger sizes (NAND3x2, AND2x6), since the table field's low
+bit reaches stage 1 through them on a path that 1.1 did not have. The 39
 bits that read back the offsets use "table 0 or 1" simplified to bit 503,
 which table 19 also sets, so their D pins are gated instead: an AND2 for
 each of the 33 such bits between 8 and 48, and an AO22 for each of bits 7
@@ -698,6 +701,10 @@ them, four to a chain, each group after the chain's flop nearest to it,
 so that no chain wire crosses the band. The chains are then up to five
 flops apart, and the floorplan check takes that band on the ECO'd
 database.
+
+**Reset.** The new cells take ``rst_q`` from the leaf of its buffer tree
+nearest to them, and not from the flop's own output net, which spans the
+die and would go whole to the router.
 
 **Clock.** The table 19 clock gate and the eight E1 copies hang on the
 leaf clock net of ``control_e1[0]`` (``clknet_leaf_1_clk_regs`` in both

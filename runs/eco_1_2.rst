@@ -197,3 +197,43 @@ sizes (NAND3x2, AND2x6), the new scan-enable pins behind a buffer of their
 own, the reset taken from the nearest net of ``rst_q``'s buffer tree, and
 fill taken off the ``[frozen]`` exceptions. They have not been through a
 route and sign-off yet (runs 51 and 52 were started with them).
+
+Own checks of runs 49 and 50 (``make eco1-own-checks`` in the release
+folder, with the floorplan check's test run again after its fix):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Own check
+     - Base, run 49
+     - Logging, run 50
+   * - Floorplan check, ECO mode
+     - pass, chains of 643 to 647 flops
+     - pass, chains of 685 to 689 flops
+   * - Its test (a chain six flops over)
+     - pass (fails the copy at 649)
+     - pass (fails the copy at 691)
+   * - Utilization
+     - 44.7% (8,777 um2) against 44%
+     - 47.3% (9,279 um2) against 48%
+   * - SLVT share (at most 32%)
+     - 11.0%
+     - 12.8%
+   * - Shift timing
+     - pass
+     - pass
+   * - Port registers, skew SS / FF (at most 47.05 ps)
+     - 30.0 / 21.1 ps
+     - 39.7 / 29.3 ps
+   * - Scan shift through 16 chains
+     - 1,087 bits, 0 mismatches
+     - 1,086 bits, 0 mismatches
+   * - Four-state run, patched RTL and ECO netlist
+     - pass
+     - pass
+
+The floorplan check's test failed in the make run itself: its copy of the
+chain tracer did not follow delay cells, which the final database has on
+scan paths, and its move left the longest chain only five over. Both were
+fixed (de8e25a) and the test then passed on both databases.
