@@ -58,7 +58,7 @@ $(ECO1_STAMPS)/eco.hash: $(STAMPS)/gds.done $(ECO1_STAMPS)/synth.done FORCE
 		$(FINISH_SCRIPTS) $(ECO1_SCRIPTS); echo $(ROUTE_CORES))
 
 $(ECO1_STAMPS)/eco.done: $(ECO1_STAMPS)/eco.hash
-	rm -rf $(ECO1_RESULTS) build/orfs/eco1_$(REVISION)_*.log build/orfs/logs/asap7/$(REVISION)/eco1 build/orfs/reports/asap7/$(REVISION)/eco1 \
+	rm -rf $(ECO1_RESULTS) build/orfs/eco1_$(REVISION).attempt*.log build/orfs/logs/asap7/$(REVISION)/eco1 build/orfs/reports/asap7/$(REVISION)/eco1 \
 		build/orfs/objects/asap7/$(REVISION)/eco1
 	mkdir -p $(ECO1_RESULTS)
 	date -u +%s > $(ECO1_RESULTS)/6_eco1_started
@@ -67,12 +67,12 @@ $(ECO1_STAMPS)/eco.done: $(ECO1_STAMPS)/eco.hash
 	for attempt in 1 2; do \
 		IZOLA_ECO1_START_DIR=$(ORFS_RESULTS) IZOLA_ECO1_EDITS=$(ECO1_RESULTS)/6_eco1_edits.tcl \
 			$(ORFS_ECO1_VARIANT) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=flow/eco1/eco1.tcl RUN_LOG_NAME_STEM=6_eco1 run \
-			> build/orfs/eco1_$(REVISION)_$$attempt.log 2>&1 && break; \
-		tail -20 build/orfs/eco1_$(REVISION)_$$attempt.log; \
+			> build/orfs/eco1_$(REVISION).attempt$$attempt.log 2>&1 && break; \
+		tail -20 build/orfs/eco1_$(REVISION).attempt$$attempt.log; \
 		[ $$attempt = 1 ] && [ -s $(ECO1_RESULTS)/6_eco1_no_access.txt ] || exit 1; \
 		echo "ECO of $(REVISION): run again with the nets in $(ECO1_RESULTS)/6_eco1_no_access.txt"; \
 	done
-	cat build/orfs/eco1_$(REVISION)_*.log > build/orfs/eco1_$(REVISION).log
+	cat build/orfs/eco1_$(REVISION).attempt*.log > build/orfs/eco1_$(REVISION).log
 	grep -q '^ECO: ' build/orfs/eco1_$(REVISION).log
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	cp $(ORFS_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_final.sdc
