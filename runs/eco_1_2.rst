@@ -237,3 +237,31 @@ The floorplan check's test failed in the make run itself: its copy of the
 chain tracer did not follow delay cells, which the final database has on
 scan paths, and its move left the longest chain only five over. Both were
 fixed (de8e25a) and the test then passed on both databases.
+
+Runs 51 and 52
+--------------
+
+Runs 51 (base) and 52 (logging) are the ECOs of 98ddf86, with the fixes
+above, on runs 47 and 48 (a copy of the release folder with hard links to
+its 1.1 results, so that runs 49 and 50 stayed readable beside them).
+
+Run 51 added 94 cells by the edits, 8 hold buffers and one delay cell after
+the route (110 in all), and routed 187 nets, in 39.4 minutes of its session
+and 42 minutes with the final report and GDS. Its own view read setup
++18.0 ps (the 1.1 path at stage 4, as before the ECO) and hold +8.3 ps
+after the route, +10.9 ps after the round. ``signoff run --record`` on it:
+
+.. code-block:: text
+
+    SIGNOFF FAIL izola_acl_eco1 (not signed off): 28 passed; failed: slack, record
+    fail pending/*: nothing fails under the pending row izola_acl_eco1:slack: remove the row
+    fail pending/*: nothing fails under the pending row izola_acl_eco1:record: remove the row
+    figures: ... setup_slack_ns=0.018023 hold_slack_ns=0.010932 ... power_mw=81.445 cell_area_um2=8593.1
+
+Every check passed; the two failures are only the pending rows of run 49's
+misses, under which nothing failed any more. The rows were removed and the
+record row of ``izola_acl_eco1`` in ``runs/signoff.csv`` comes from this
+run. Every own check passed on run 51 (``make eco1-own-checks``). Run 52
+was still routing its second session (the first stopped on DRT-1231 on the
+same two nets) when this was written; its own view read setup +22.3 ps
+and no slew violation after the route.
