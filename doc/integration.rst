@@ -83,9 +83,13 @@ functional ECO to both revisions' final databases. Outline, pins and
 macros are 1.1's, and so is the place of every cell of 1.1. The views of
 1.2 are built from the ECO'd databases and replace 1.1's whole: a chip
 takes the LEF, netlists, SPEF, Liberty and SDC of one release and one
-revision together, and both revisions from one release. Since the pins do
-not move, a chip laid out with a 1.1 revision takes the 1.2 revisions in
-the same place.
+revision together, and both revisions from one release. The pins do not
+move: ``checks/pin_compare.py`` found the 1,065 pins of each 1.2 revision
+(views of runs 51 and 52) alike with 1.1's (runs 47 and 48) and alike
+between the two 1.2 revisions, so a chip laid out with the 1.1 revisions
+takes the 1.2 revisions in the same place. The port budget table (Port
+budgets) is now generated from the 1.2 views; the clock insertion at the
+ports moved by at most 0.8 ps.
 
 Slot disable (release 1.2)
 --------------------------
@@ -171,8 +175,9 @@ The generated SDC files of the views restate these budgets against the clock
 at the pin, so each number includes the insertion delay of its corner. STA
 takes the late arrival for maximum delays and the early one for minimum
 delays, and so do these files. All figures below are in ps and come from
-the views of runs 36 and 37. The table is generated from those SDC files by
-``tools/port_budget_table.py`` (``make hand-off``).
+the views of runs 51 and 52 (the release 1.2 ECOs). The table is generated
+from those SDC files by ``tools/port_budget_table.py`` (``make
+hand-off-eco1``).
 
 .. include:: port_budgets.rst
 
