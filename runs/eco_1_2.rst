@@ -261,7 +261,25 @@ after the route, +10.9 ps after the round. ``signoff run --record`` on it:
 Every check passed; the two failures are only the pending rows of run 49's
 misses, under which nothing failed any more. The rows were removed and the
 record row of ``izola_acl_eco1`` in ``runs/signoff.csv`` comes from this
-run. Every own check passed on run 51 (``make eco1-own-checks``). Run 52
-was still routing its second session (the first stopped on DRT-1231 on the
-same two nets) when this was written; its own view read setup +22.3 ps
-and no slew violation after the route.
+run. Every own check passed on run 51 (``make eco1-own-checks``).
+
+Run 52's first session stopped on DRT-1231 on the same two scan-enable
+nets, and the second added 94 cells by the edits, one delay cell before
+and three after the route (111 in all), and routed 189 nets, in 41.0
+minutes. Its own view read setup +22.3 ps (1.1's path) and no slew
+violation after the route, and hold +10.5 ps after the round.
+``signoff run --record`` on it:
+
+.. code-block:: text
+
+    SIGNOFF FAIL izola_acl_log_eco1 (not signed off): 27 passed; failed: slack, electrical, record
+    fail pending/*: nothing fails under the pending row izola_acl_log_eco1:electrical: remove the row
+    fail pending/*: nothing fails under the pending row izola_acl_log_eco1:slack: remove the row
+    fail pending/*: nothing fails under the pending row izola_acl_log_eco1:record: remove the row
+    figures: ... setup_slack_ns=0.02232 hold_slack_ns=0.010545 ... power_mw=81.537 cell_area_um2=9094.9
+
+Again every check passed but the pending rows of run 50's misses; they were
+removed and the ``izola_acl_log_eco1`` record row comes from this run.
+Every own check passed on run 52. The hand-off views of both releases
+(runs 47, 48 and 51, 52) gave 1,065 pins alike between the 1.2 revisions
+and between each and its 1.1 revision.

@@ -61,6 +61,7 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 49   2026-12-25  a3ad40f  ECO, sign-off     -21.2     -342.3  +10.8   n/a       0       8,593     `eco 1.2`_ (base ECO on run 47)
 50   2026-12-25  a3ad40f  ECO, sign-off     -11.6     -13.1   +10.5   n/a       0       9,095     `eco 1.2`_ (logging ECO on run 48)
 51   2026-12-25  98ddf86  ECO, sign-off     +18.0     0       +10.9   n/a       0       8,593     `eco 1.2`_ (base ECO on run 47)
+52   2026-12-25  98ddf86  ECO, sign-off     +22.3     0       +10.5   n/a       0       9,095     `eco 1.2`_ (logging ECO on run 48)
 ===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow

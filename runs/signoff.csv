@@ -44,3 +44,18 @@ izola_acl_log,setup_slack_ns,0.02232
 izola_acl_log,synth_cells,52535
 izola_acl_log,timed_endpoints,60831
 izola_acl_log,wire_length_um,730521
+izola_acl_log_eco1,bench_latency_cycles,12
+izola_acl_log_eco1,bench_lookups_per_kcycle,1000
+izola_acl_log_eco1,cell_area_um2,9094.92
+izola_acl_log_eco1,core_area_um2,40966.9
+izola_acl_log_eco1,die_area_um2,42777.8
+izola_acl_log_eco1,excepted_endpoints,0
+izola_acl_log_eco1,exceptions,3
+izola_acl_log_eco1,hold_slack_ns,0.010545
+izola_acl_log_eco1,lookup_rate_mlps,1062.7
+izola_acl_log_eco1,period_ns,0.941
+izola_acl_log_eco1,power_mw,81.5372
+izola_acl_log_eco1,setup_slack_ns,0.02232
+izola_acl_log_eco1,synth_cells,52595
+izola_acl_log_eco1,timed_endpoints,60914
+izola_acl_log_eco1,wire_length_um,732270
