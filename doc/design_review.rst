@@ -331,8 +331,10 @@ specification, Release 1.2 ECO.
      - The ECO's log: in run 49 the repair set read +14.4 ps before the
        route and -1.5 ps after it (a new flop's scan input), the round's
        two delay cells took it to +18.4 ps, and sign-off read hold at FF
-       +10.8 ps (run 50: +15.8, -0.1, +18.3 and +10.5 ps). Sign-off of both
-       ECO'd revisions passed hold in every mode and corner.
+       +10.8 ps (run 50: +15.8, -0.1, +18.3 and +10.5 ps). In the release
+       ECOs, runs 51 and 52, hold after the route was +8.3 and 0.0 ps, the
+       rounds added one and three delay cells, and sign-off read +10.9 and
+       +10.5 ps at FF, passing hold in every mode and corner.
    * - 18
      - Fill was removed only where the new cells go, and repair ran after
        the only legalisation. Its buffers land on sites still covered by
@@ -347,7 +349,8 @@ specification, Release 1.2 ECO.
        tree, pins, pin order, ports and outline unchanged (the clock tree
        with the 17 listed new sinks), ``cells_moved`` and ``cells_resized``
        0; ``placement`` (legal, taps) passed. The check failed only on its
-       exception list, which named fill.
+       exception list, which named fill; without it ``frozen`` passed on
+       runs 51 and 52.
    * - 19
      - One new flop in each of the 16 location-stitched chains would add
        two nets of 150 to 240 um across the band to each chain that serves
@@ -356,7 +359,7 @@ specification, Release 1.2 ECO.
      - The new flops join the four chains that pass nearest to them, four
        to a chain. The chains may then be five flops apart, and the
        floorplan check takes that band on the ECO'd databases.
-     - Floorplan check on run 49's database: 16 chains of 643 to 647
-       flops, within five of each other, and its test fails a copy with a
-       chain six flops over (649). Scan shift simulation and the logging
-       revision's check: see Izola-ACL runs, Release 1.2 ECO.
+     - Floorplan check on the ECO'd databases (runs 49 to 52): chains of
+       643 to 647 and 685 to 689 flops, within five of each other, and its
+       test fails copies with a chain six flops over (649, 691). Scan shift
+       simulation through all 16 chains of runs 49 to 52: 0 mismatches.

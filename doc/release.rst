@@ -1,8 +1,8 @@
 Izola-ACL release notes
 =======================
 
-Release 1.2 (not released)
---------------------------
+Release 1.2
+-----------
 
 Release 1.2 adds table 19, a disable bit for each of the eight VPC slots
 (Izola-ACL interface, Slot disable), to both revisions as a functional ECO
@@ -11,41 +11,76 @@ place of every 1.1 cell stay. The frozen 1.1 RTL, bench, constraints and
 flow are unchanged, so ``make`` rebuilds 1.1's databases first, and the
 RTL and bench change is ``eco/rtl.patch`` and ``eco/tb.patch``, which make
 applies to a copy under ``build/eco1/src``. How the ECO works is given in
-Izola-ACL specification, Release 1.2 ECO, and how it was made and what it
-gave in Izola-ACL runs, Release 1.2 ECO.
+Izola-ACL specification, Release 1.2 ECO, and how it was made in Izola-ACL
+runs, Release 1.2 ECO.
 
-It is not signed off. The ECOs of a3ad40f (runs 49 and 50, on runs 47 and
-48, which rebuilt 1.1 with the same DEF, SPEF, netlist and GDS as runs 45
-and 46) gave:
+Release 1.2 is the build of ccb8235 on runs 47 and 48 (release 1.1 rebuilt
+by ``make`` from a clean checkout of ce2b22a in an empty build folder, with
+the same DEF, SPEF, netlist and GDS as runs 45 and 46) and runs 51 and 52
+(the ECOs of 98ddf86, in a hard-linked copy of that folder). Their record
+rows come from ``signoff run --record`` on runs 51 and 52, which passed
+every check but the pending rows of the earlier ECOs' misses.
+
+One ``make signoff`` of ccb8235 over that build then reused every stage and
+both ECOs by their input hashes and gave:
 
 .. code-block:: text
 
-    SIGNOFF FAIL izola_acl_eco1 (not signed off): 27 passed; failed: frozen, slack, record
-    SIGNOFF FAIL izola_acl_log_eco1 (not signed off): 26 passed; failed: frozen, slack, electrical, record
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The function is in place: equivalence with the resynthesised patched RTL,
-the RTL check, the patched bench (with ``slot_off``, which fails on the 1.1
-RTL) on RTL and netlist, coverage and mutants pass in both. No cell moved
-or was resized, 292 and 355 nets were routed again (at most 600), and hold
-at FF is +10.8 and +10.5 ps. What fails:
+Every own check passed on all four databases, and the hand-off views of
+both releases were built and checked: ports alike in every view, 1,065
+pins alike between the revisions of each release and between each 1.2
+revision and its 1.1 revision, both check tests failing their damaged
+copies. Its sign-off runs of ``izola_acl_log`` and ``izola_acl_eco1`` were
+killed by the out-of-memory killer: two ``--release`` runs and a rerun had
+been started beside the four sign-offs. They were run again on their own,
+on the same databases:
 
-* setup at SS, -21.2 ps in the base revision on a new path from the table
-  field's low bit through the table 19 decode into stage 1's capture
-  select, and -11.6 ps in the logging revision at a rule-log clock gate
-  after the reset's QN net, which the ECO tapped, was routed again whole;
-* slew at nine of the logging revision's new scan-enable pins, 324.6 ps
-  against 320 ps;
-* ``frozen``, only because its exception list named fill, which the check
-  does not count as a change;
-* the record, which has no row for the ECO configurations yet.
+.. code-block:: text
 
-The fixes are in 98ddf86 (Izola-ACL runs, Release 1.2 ECO) and had not been
-routed when this note was written. Every own check passes on runs 49 and
-50: the floorplan check with chains five flops apart at most (643 to 647,
-685 to 689) and its test, utilization 44.7% and 47.3%, SLVT 11.0% and
-12.8%, shift timing, port-register skew, the scan shift through all 16
-chains with 0 mismatches, and the four-state runs of the patched RTL and
-the ECO netlists. The open items stand in ``signoff/pending``.
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults   (its --release run)
+
+``signoff run --release`` on the two ECO configurations:
+
+.. code-block:: text
+
+    SIGNOFF PASS izola_acl_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+So the four configurations passed on one build's databases, but not in one
+``make signoff``; a ``make signoff`` with nothing beside it is still to be
+run.
+
+What the ECO adds and keeps (runs 51 and 52):
+
+* 94 cells by name per revision, the 16 flops of table 19 and its E1 copy
+  named as synthesis names them in the patched RTL, and 8 hold buffers or
+  delay cells added by repair: 110 and 111 cells in all, none removed, no
+  start cell moved or resized, and 309 and 355 nets re-routed by sign-off's
+  count (at most 600).
+* The new flops join four chains that pass next to them, four to a chain:
+  chains of 643 to 647 and 685 to 689 flops.
+* Setup +18.0 and +22.3 ps at SS and hold +10.9 and +10.5 ps at FF, as in
+  release 1.1 (+18.2, +22.3, +11.5, +10.5 ps).
+* The ECO took 42 minutes on the base revision and 41 plus a stopped first
+  session of about 18 on the logging revision, with its final report and
+  GDS, against 63 for 1.1's closure fill step.
+
+Runs 49 and 50, the ECOs of a3ad40f, missed setup by 21.2 and 11.6 ps and
+slew at nine new scan-enable pins; their causes and fixes are in the runs
+record.
+
+Open items of 1.2:
+
+* A ``make signoff`` that passes all four configurations in one
+  invocation, with nothing beside it (about 45 minutes after the ECOs).
+* The logging revision's ECO needs a second session for two scan-enable
+  nets whose pins the router finds no access to once they are ripped up.
+* Equivalence is proved with ``scan_en`` at 0 only, and 14 compare points
+  at the bucket SRAM's address rest on random cycles, as in 1.1.
 
 .. image:: images/izola_acl_log_routed.png
    :width: 60%

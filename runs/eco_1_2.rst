@@ -283,3 +283,38 @@ removed and the ``izola_acl_log_eco1`` record row comes from this run.
 Every own check passed on run 52. The hand-off views of both releases
 (runs 47, 48 and 51, 52) gave 1,065 pins alike between the 1.2 revisions
 and between each and its 1.1 revision.
+
+Release make signoff
+--------------------
+
+``make signoff`` of ccb8235 ran in the copy of the release folder that
+holds runs 47, 48, 51 and 52, from 05:56 to 06:38. It rebuilt nothing:
+the 1.1 stages and both ECOs were reused by their input hashes. It ran the
+four sign-off runs side by side with the own checks, then the hand-off of
+both releases. Two ``--release`` runs were started beside it and took the
+machine's memory (47 GB) over, and the out-of-memory killer stopped the
+sign-off runs of ``izola_acl_log`` and ``izola_acl_eco1`` (``make[3]: ***
+[...] Killed``). The two ``--release`` runs were stopped too.
+
+.. code-block:: text
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every own check passed on all four databases. The hand-off found ports
+alike in every view of both releases, 1,065 pins alike between the
+revisions of each release and between each 1.2 revision and its 1.1 one,
+and model checks of 10.3/4.7 ps (base) and 10.4/4.8 ps (logging) at SS/FF.
+
+The two killed runs were then run on their own on the same databases:
+``izola_acl_log`` with a plain run (15 min), ``izola_acl_eco1`` by its
+``--release`` run.
+
+.. code-block:: text
+
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+    SIGNOFF PASS izola_acl_log_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults   (--release)
+
+Four sign-off runs and their own checks fit in the machine's memory side
+by side; six do not.

@@ -122,8 +122,8 @@ folder, release 1.1, with sign-off's readings, which equal runs 43 and
 Runs 47 and 48 rebuilt release 1.1 by ``make`` from a clean checkout of
 ce2b22a in an empty build folder; they were not signed off, and their DEF,
 SPEF, netlist and GDS equal runs 45 and 46's. Runs 49 and 50 are the
-release 1.2 ECO on them, with sign-off's readings (the hold column is the
-fast corner's). Trials that started from another run's database (the
+release 1.2 ECO on them, and runs 51 and 52 the ECOs of release 1.2, all
+with sign-off's readings (the hold column is the fast corner's). Trials that started from another run's database (the
 release 1.2 ECO trials on runs 45 and 46, the
 ECO trials and the margin trial on run 7, the IR estimate on run 3) have no
 row of their own and are recorded with that run. n/a marks a figure that

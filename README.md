@@ -22,37 +22,39 @@ note.
 
 ## Status
 
-Release 1.1 (f97a3a4, runs 45 and 46) is the latest release signed off:
-one `make signoff` from a clean checkout in an empty build folder gave
-SIGNOFF PASS in both revisions with every own check passing, and `signoff
-run --release` passed both.
+Release 1.2 adds a disable bit for each of the eight VPC slots (table 19),
+so that software can rewrite one slot's tables while the other seven carry
+traffic. It is made as a functional ECO on release 1.1's final databases of
+both revisions, with outline, pins, macros and the place of every 1.1 cell
+kept. Runs 47 and 48 rebuilt release 1.1 by `make` from a clean checkout in
+an empty build folder (DEF, SPEF, netlist and GDS equal to runs 45 and
+46's), and runs 51 (base) and 52 (rule logging) are the ECOs of 98ddf86 on
+them. One `make signoff` of ccb8235 over that build (its stages and ECOs
+reused by their input hashes) gave:
 
-Release 1.2, a disable bit for each of the eight VPC slots (table 19) made
-as a functional ECO on release 1.1's final databases, is not signed off
-yet. Runs 47 and 48 rebuilt release 1.1 from a clean checkout in an empty
-build folder (its DEF, SPEF, netlist and GDS equal runs 45 and 46's), and
-runs 49 and 50 are the ECO on them, which moved, removed and resized no
-cell and routed 292 and 355 nets again. Their sign-off:
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-    SIGNOFF FAIL izola_acl_eco1 (not signed off): 27 passed; failed: frozen, slack, record
-    SIGNOFF FAIL izola_acl_log_eco1 (not signed off): 26 passed; failed: frozen, slack, electrical, record
+and every own check passed on all four databases, with the hand-off views
+of both releases (1,065 pins alike between the revisions and between the
+releases). Its other two sign-off runs were killed by the machine's
+out-of-memory killer, because two `--release` runs had been started beside
+them, so they were run again on their own:
 
-Setup missed by 21.2 ps (base) and 11.6 ps (logging) at SS, nine new
-scan-enable pins of the logging revision are 4.6 ps over the slew limit,
-`frozen` failed only on its exception list, and the record has no row for
-the ECO configurations. Equivalence with the resynthesised patched RTL,
-the bench, gate simulation, mutants, layout, DRC, LVS, IR drop and the
-ECO's goals passed, and so did every own check (utilization 44.7% and
-47.3%, chains 643 to 647 and 685 to 689 flops, scan shift with 0
-mismatches). The causes and the fixes, which are committed but not
-yet routed, are in `runs/eco_1_2.rst`, and the open items in
-`signoff/pending`.
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults   (its --release run)
+
+`signoff run --release` then passed both ECO configurations (30 passed
+each). Release 1.2 is
+therefore signed off by separate runs on the databases of one build, and
+not by a single `make signoff` that passed in all four; the release note
+says what remains.
 
 | Release | Commit | Outline (core) | Runs | Verdicts |
 | --- | --- | --- | --- | --- |
 | 1.0 | a22731f | 4,858 sites, 262.332 x 162.00 um | 36, 37 | `--release` PASS in both; utilization missed in both |
 | 1.1 | f97a3a4 | 4,683 sites, 252.882 x 162.00 um | 45, 46 | `make signoff` PASS in both, `--release` PASS in both; every own check passes |
-| 1.2 | not released | 1.1's | 49, 50 (ECOs on 47, 48) | FAIL: setup in both, slew in the logging revision, no record |
+| 1.2 | ccb8235 | 1.1's | 51, 52 (ECOs on 47, 48) | PASS in all four by runs on one build (two after an out-of-memory kill in `make signoff`), `--release` PASS in both; every own check passes |
 
 The release note (`doc/release.rst`) gives each release's verdicts, own
 checks and open items, and `runs/index.rst` the runs and their records.
@@ -61,39 +63,43 @@ from one release (`doc/integration.rst`).
 
 ## Targets and results
 
-These are release 1.1's figures, from runs 45 and 46 at f97a3a4. Sign-off figures are those
-of `signoff run signoff/NAME.toml` in that `make signoff`, and the rest
-come from the project's own checks in the same run. Limits that the
-requirements leave to sign-off are marked as sign-off limits.
+These are release 1.2's figures, from runs 51 (base) and 52 (rule logging),
+the ECOs of 98ddf86 on release 1.1's rebuilt databases. Sign-off figures are
+those of `signoff run --record` on them, and the rest come from the
+project's own checks on the same databases. Limits that the requirements
+leave to sign-off are marked as sign-off limits. Release 1.1's figures
+(runs 45 and 46) are in the release note; they differ from these by the
+ECO only.
 
-| Target | Requirement | Base, run 45 | Logging, run 46 |
+| Target | Requirement | Base, run 51 | Logging, run 52 |
 | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | PASS, 29 checks; `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 29 |
-| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +18.2 ps | +22.3 ps |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.3 ps at SS, +11.5 ps at FF | +28.8 ps at SS, +10.5 ps at FF |
-| Shift mode at 100 MHz | slack >= 0 | setup +8,197 ps at SS, hold +11.5 ps at FF | setup +8,357 ps at SS, hold +10.5 ps at FF |
+| Sign-off verdict | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 30 |
+| Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +18.0 ps | +22.3 ps |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.4 ps at SS, +10.9 ps at FF | +29.8 ps at SS, +10.5 ps at FF |
+| Shift mode at 100 MHz | slack >= 0 | setup +8,196 ps at SS, hold +10.9 ps at FF | setup +8,357 ps at SS, hold +10.5 ps at FF |
 | Clock-pin slew at TT | at most 60 ps (sign-off limit) | 54.8 ps | 52.3 ps |
-| Slew and capacitance | Liberty's limits (sign-off) | 0 pins over (worst slew 259 ps at SS, 250 ps at FF) | 0 pins over (worst slew 261 ps at SS, 248 ps at FF) |
-| Port-register skew | 5% of the period, 47.05 ps (sign-off limit) | 15.9 ps at SS; own check 30.0 ps SS, 21.1 ps FF | 39.8 ps at SS; own check 39.3 ps SS, 29.3 ps FF |
+| Slew and capacitance | Liberty's limits (sign-off) | 0 pins over (worst slew 259 ps at SS, 250 ps at FF) | 0 pins over (worst slew 267 ps at SS, 248 ps at FF) |
+| Port-register skew | 5% of the period, 47.05 ps (sign-off limit) | 16.0 ps at SS; own check 30.0 ps SS, 21.1 ps FF | 40.0 ps at SS; own check 39.4 ps SS, 29.3 ps FF |
 | Throughput | 1.06 G lookups/s | 1,000 lookups per 1,000 cycles, 1,062.7 M/s | 1,062.7 M/s |
 | Latency | at most 14 cycles, equal for every slot | 12 cycles for every slot | 12 cycles |
-| Cells at synthesis | about 50,000 (logging about 54,000), estimates | 49,536 (14 macros aside) | 52,535 |
-| Utilization (cells over the core less the macros) | 44% (logging about 48%), within one point | 44.6% (8,762 um2) | 47.2% (9,264 um2) |
+| Cells at synthesis | about 50,000 (logging about 54,000), estimates | 49,705 (patched RTL, 14 macros aside) | 52,595 |
+| Utilization (cells over the core less the macros) | 44% (logging about 48%), within one point | 44.7% (8,777 um2) | 47.3% (9,279 um2) |
 | SLVT share | at most 32% of instances | 11.0% | 12.8% |
 | Static IR drop | 2% per rail | 1.08% | 0.94% |
 | Power in the workload at TT | no limit (plan: about 100 mW, estimate) | 81.4 mW | 81.5 mW |
 | Routing, DRC, LVS | clean | 0 router violations, DRC and LVS pass | 0, pass, pass |
 | Mutants caught | at least 85%, 70% in control (sign-off limits) | 100%, 100% | 100%, 100% |
 | Coverage | 90% of lines and branches (sign-off limits) | 100%, 100% | 100%, 100% |
-| Scan | 16 chains, full scan | 16 chains of 643 and 644 flops shift end to end (1,055 bits, 0 mismatches) | 16 chains of 685 and 686 flops (1,054 bits, 0 mismatches) |
+| Scan | 16 chains, full scan | 16 chains of 643 to 647 flops shift end to end (1,087 bits, 0 mismatches) | 16 chains of 685 to 689 flops (1,086 bits, 0 mismatches) |
+| ECO (release 1.2) | no start cell moved or resized, at most 600 nets re-routed | 0 moved, 0 resized, 309 nets | 0, 0, 355 nets |
 
 The die is 257.202 x 166.32 um (42,778 um2, 1.546:1), a little under the
 plan's preferred 1.55:1: no width of 4,695 sites or more keeps the logging
-revision at 47% (Izola-ACL specification, Outline). The logging revision
-sits 0.2 point inside its band. The IR drop is taken with the bumps of each
-rail on a 50 um pitch, each a 16 um pad over M9 straps
-(`flow/scripts/bump_sources.py`), in release 1.0's bump map. The SRAM
-timing and power rest on the typical-only fakeram views and are estimates.
+revision at 47% (Izola-ACL specification, Outline). The IR drop is taken
+with the bumps of each rail on a 50 um pitch, each a 16 um pad over M9
+straps (`flow/scripts/bump_sources.py`), in release 1.0's bump map. The
+SRAM timing and power rest on the typical-only fakeram views and are
+estimates.
 
 ## Tools
 
