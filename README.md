@@ -11,14 +11,13 @@ table word each. The block is one flat level, `izola_acl`, on ASAP7 at
 revisions built from one source: the base revision and the rule-logging
 revision (`IZOLA_RULE_LOG`).
 
-<img src="doc/images/izola_acl_routed.png" width="60%" alt="Routed base revision: the macro wall along the north edge with its channels, the bucket and class-map macros on the south edge, cell density in blue, the clock tree in red">
+<img src="doc/images/izola_acl_eco1_routed.png" width="60%" alt="Routed base revision of release 1.2: the macro wall along the north edge with its channels, the bucket and class-map macros on the south edge, cell density in blue, the clock tree in red">
 
-The base revision of release 1.1 (run 43; runs 45 and 47 gave the same
-layout), drawn from its final database by `flow/scripts/layout_picture.py`
-(`make picture`). The ten tall macros form the wall along the north edge,
-and the logic lives in the band along the south edge and in the channels
-between the macros. The rule-logging revision's picture is in the release
-note.
+The base revision of release 1.2 (run 51), drawn from its final database by
+`flow/scripts/layout_picture.py` (`make eco1-picture`). The ten tall macros
+form the wall along the north edge, and the logic lives in the band along
+the south edge and in the channels between the macros. The rule-logging
+revision's picture (release 1.1, run 44) is in the release note.
 
 ## Status
 
