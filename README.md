@@ -119,8 +119,7 @@ SLVT share and four-state checks on good and bad inputs
 only while `signoff/pending` lists it). For release 1.2 it also builds the
 patched copy (`make eco1-src`) and runs the ECO configurations' lock,
 design and bench, with the base configuration's mutants. CI (`.ci/run`)
-passed with an empty HOME in 17 minutes on a fresh clone of 5c22762, at low
-priority beside the ECOs of the release folder.
+passed with an empty HOME in 11.5 minutes on a fresh clone of 4ba0ce1.
 
 `make signoff` rebuilds both revisions from synthesis to GDS side by side,
 runs the whole sign-off and the project's own checks (`make own-checks`) on
