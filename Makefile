@@ -207,14 +207,16 @@ early: place
 # Full sign-off: both revisions of release 1.1 side by side from synthesis to GDS, then the
 # release 1.2 ECO on each, then the command's whole run and the project's own checks on all four,
 # and last the views and the pin comparisons. The ECOs' detailed routes take about 15 GB each,
-# so the sign-off runs wait for them. Every part runs even when another fails, and the target
-# fails if any did.
+# so the sign-off runs wait for them. The sign-off runs go two at a time: four side by side with
+# their own checks took the machine's 47 GB over, and the out-of-memory killer stopped three of
+# them (make signoff of a40076f, runs 53 to 56). Every part runs even when another fails, and the
+# target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory eco1-src || status=1; \
 	$(MAKE) --no-print-directory -k -j2 $(REVISIONS:%=gds.%) || status=1; \
 	$(MAKE) --no-print-directory -k -j2 $(REVISIONS:%=eco1.%) || status=1; \
-	$(MAKE) --no-print-directory -k -j4 $(REVISIONS:%=signoff-revision.%) $(REVISIONS:%=signoff-eco1.%) || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(REVISIONS:%=signoff-revision.%) $(REVISIONS:%=signoff-eco1.%) || status=1; \
 	$(MAKE) --no-print-directory -k hand-off hand-off-eco1 || status=1; \
 	exit $$status
 
