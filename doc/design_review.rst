@@ -334,7 +334,8 @@ specification, Release 1.2 ECO.
        +10.8 ps (run 50: +15.8, -0.1, +18.3 and +10.5 ps). In the release
        ECOs, runs 51 and 52, hold after the route was +8.3 and 0.0 ps, the
        rounds added one and three delay cells, and sign-off read +10.9 and
-       +10.5 ps at FF, passing hold in every mode and corner.
+       +10.5 ps at FF, passing hold in every mode and corner; runs 55 and
+       56 of the release build repeat them with the same SPEF.
    * - 18
      - Fill was removed only where the new cells go, and repair ran after
        the only legalisation. Its buffers land on sites still covered by
@@ -350,7 +351,7 @@ specification, Release 1.2 ECO.
        with the 17 listed new sinks), ``cells_moved`` and ``cells_resized``
        0; ``placement`` (legal, taps) passed. The check failed only on its
        exception list, which named fill; without it ``frozen`` passed on
-       runs 51 and 52.
+       runs 51 and 52, and on runs 55 and 56 of the release build.
    * - 19
      - One new flop in each of the 16 location-stitched chains would add
        two nets of 150 to 240 um across the band to each chain that serves

@@ -11,11 +11,13 @@ the middle of the south edge, and the north edge, lined by the SRAM macros,
 has no pins. The behaviour at the ports is defined in Izola-ACL interface and
 the internals in Izola-ACL specification.
 
-Every measured figure names its run, as numbered in Izola-ACL runs. The
-release figures come from runs 36 (base) and 37 (rule logging), one
-``make signoff`` in a clean clone of a22731f in the frozen outline. Its
-stages up to detailed routing were reused by their input hashes from runs
-32 and 33, a ``make signoff`` from an empty build folder.
+Every measured figure names its run, as numbered in Izola-ACL runs. These
+notes are written for release 1.2. Its figures come from runs 55 (base)
+and 56 (rule logging), the release 1.2 ECOs, made by one ``make signoff``
+of a40076f from a clean checkout in an empty build folder after it rebuilt
+release 1.1 as runs 53 and 54, and signed off by ``make signoff`` of
+60b91f2 over that build. Figures of earlier releases name
+their runs where they are kept for comparison.
 
 Revisions
 ---------
@@ -31,12 +33,13 @@ boundary.
 =============  =================  ==================  =================  ==========  ======
 Revision       Build name         Define              Cells (synthesis)  Scan flops  Run
 =============  =================  ==================  =================  ==========  ======
-base           ``izola_acl``      none                49,536             10,289      run 36
-rule logging   ``izola_acl_log``  ``IZOLA_RULE_LOG``  52,535             10,962      run 37
+base           ``izola_acl``      none                49,705             10,305      run 55
+rule logging   ``izola_acl_log``  ``IZOLA_RULE_LOG``  52,595             10,978      run 56
 =============  =================  ==================  =================  ==========  ======
 
-The cell counts are the synthesized netlist's instances without the 14
-SRAM macros. The first stepping takes the base revision, because the format
+The cell counts are the synthesized netlist's instances of the patched
+release 1.2 RTL without the 14 SRAM macros; the 16 flops of table 19 and
+its copies are among the scan flops. The first stepping takes the base revision, because the format
 of the log record still awaits the cloud operator's approval. Choose the
 logging revision only once the DPU uses rule logging. Software written for
 the logging revision also runs on the base revision, where the log opcodes
@@ -57,6 +60,7 @@ Release  Commit   Core                                  Die
 =======  =======  ====================================  ====================================
 1.0      a22731f  4,858 sites, 262.332 x 162.00 um      266.652 x 166.32 um (1.60:1)
 1.1      f97a3a4  4,683 sites, 252.882 x 162.00 um      257.202 x 166.32 um (1.546:1)
+1.2      60b91f2  1.1's                                 1.1's
 =======  =======  ====================================  ====================================
 
 Release 1.1 takes 9.45 um (175 sites) out of the strip east of the macro
@@ -85,7 +89,7 @@ macros are 1.1's, and so is the place of every cell of 1.1. The views of
 takes the LEF, netlists, SPEF, Liberty and SDC of one release and one
 revision together, and both revisions from one release. The pins do not
 move: ``checks/pin_compare.py`` found the 1,065 pins of each 1.2 revision
-(views of runs 51 and 52) alike with 1.1's (runs 47 and 48) and alike
+(views of runs 55 and 56) alike with 1.1's (runs 53 and 54) and alike
 between the two 1.2 revisions, so a chip laid out with the 1.1 revisions
 takes the 1.2 revisions in the same place. The port budget table (Port
 budgets) is now generated from the 1.2 views; the clock insertion at the
@@ -175,7 +179,7 @@ The generated SDC files of the views restate these budgets against the clock
 at the pin, so each number includes the insertion delay of its corner. STA
 takes the late arrival for maximum delays and the early one for minimum
 delays, and so do these files. All figures below are in ps and come from
-the views of runs 51 and 52 (the release 1.2 ECOs). The table is generated
+the views of runs 55 and 56 (the release 1.2 ECOs). The table is generated
 from those SDC files by ``tools/port_budget_table.py`` (``make
 hand-off-eco1``).
 
@@ -201,6 +205,7 @@ is given in Izola-ACL interface, Reset.
 State                                   After a reset
 ======================================  ==============================
 control word                            enable 0, ``default_deny`` 1
+slot disable word, table 19 (1.2)       0, every slot enabled
 extractor offsets                       0
 hash seeds                              ``30'h2A5C3E71``, ``30'h1D3B96C5``
 sampling word (rule logging)            0
@@ -244,23 +249,29 @@ their lengths and order belong to the netlist of each run. Each chain starts
 at a header input register and ends at a header output register. The SRAMs
 are not in the chains.
 
-=============  =========  =====  ==================================  ======
-Revision       Chains     Flops  ``scan_out`` after a full load      Run
-=============  =========  =====  ==================================  ======
-base           0 to 14    643    complement of what ``scan_in`` fed  run 36
-base           15         644    what ``scan_in`` fed                run 36
-rule logging   7, 15      686    what ``scan_in`` fed                run 37
-rule logging   others     685    complement of what ``scan_in`` fed  run 37
-=============  =========  =====  ==================================  ======
+==============  ============  =====  ==================================  ======
+Revision        Chains        Flops  ``scan_out`` after a full load      Run
+==============  ============  =====  ==================================  ======
+base            1, 5, 8, 10   647    complement of what ``scan_in`` fed  run 55
+base            15            644    what ``scan_in`` fed                run 55
+base            others        643    complement of what ``scan_in`` fed  run 55
+rule logging    1, 5, 8, 10   689    complement of what ``scan_in`` fed  run 56
+rule logging    7, 15         686    what ``scan_in`` fed                run 56
+rule logging    others        685    complement of what ``scan_in`` fed  run 56
+==============  ============  =====  ==================================  ======
+
+Release 1.2 stitched the 16 new flops of table 19 and its copy into
+chains 1, 5, 8 and 10, four to a chain, so those chains are four flops
+longer than in release 1.1 (Izola-ACL specification, Release 1.2 ECO).
 
 ``SDFH`` has only a QN output, so every flop inverts the bit it passes on.
 With no inverter between flops, a chain of odd length hands out the
 complement of its input, and neighbouring flops hold opposite polarities.
 The pattern generator must take each flop's polarity from the delivered
 netlist. A full load takes as many ``scan_clk`` cycles as the longest chain
-has flops (644 in the base revision, 686 in the logging revision). The
-netlists of runs 36 and 37 shift a random pattern through all 16 chains
-in simulation with no mismatch.
+has flops (647 in the base revision, 689 in the logging revision). The
+netlists of runs 55 and 56 shift a random pattern through all 16 chains
+in simulation with no mismatch (1,087 and 1,086 bits).
 
 Power
 -----
@@ -283,18 +294,18 @@ database with ``flow/scripts/bump_sources.py`` (``--pitch``,
 ====================================  ========  ================  ======
 Figure                                Limit     Measured          Run
 ====================================  ========  ================  ======
-Power in the workload, TT, base                 81.1 mW           run 36
-of which the 14 SRAM macros                     43.2 mW           run 36
-Static IR drop, worse rail, base      2%        1.13%             run 36
-Power in the workload, rule logging             82.0 mW           run 37
-of which the 14 SRAM macros                     43.2 mW           run 37
-Static IR drop, rule logging          2%        0.98%             run 37
+Power in the workload, TT, base                 81.4 mW           run 55
+of which the 14 SRAM macros                     43.1 mW           run 55
+Static IR drop, worse rail, base      2%        1.08%             run 55
+Power in the workload, rule logging             81.5 mW           run 56
+of which the 14 SRAM macros                     43.1 mW           run 56
+Static IR drop, rule logging          2%        0.94%             run 56
 ====================================  ========  ================  ======
 
 The drop counts from the pads to the cells. The requirements give 2% of the
-supply on each rail to the whole path, and the block uses at most 1.13% of
+supply on each rail to the whole path, and the block uses at most 1.08% of
 it, so the chip must keep its own drop, from the supply through the package
-and the bumps to the pads, within the remaining 0.87%. The macro power is
+and the bumps to the pads, within the remaining 0.92%. The macro power is
 what the typical-only fakeram views state, raised to the 3.0 mW of the
 requirements for each rule map, so the power and the IR drop are estimates.
 The activity comes from a simulation without cell delays and leaves out
@@ -306,10 +317,12 @@ Hand-off views
 ``make views`` builds the views of every revision that has a routed
 database into ``build/views/<revision>/``, and ``make hand-off`` adds the
 port check, the pin comparison between the revisions, the tests of both
-checks on damaged copies of the views, and the pin table. The views of both
-revisions were built from the databases of runs 36 and 37 by that run's
-``make hand-off``. Their ports agree in every view, and their 1,065 pins
-are alike.
+checks on damaged copies of the views, and the pin table. ``make
+hand-off-eco1`` builds the release 1.2 views from the ECO'd databases into
+``build/views/eco1/<revision>/`` with the same checks. The release 1.2
+views were built from the databases of runs 55 and 56 by that run's
+``make signoff``. Their ports agree in every view, and their 1,065 pins
+are alike between the two revisions and with release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -383,54 +396,52 @@ difference of each, in ps, with its arc.
      - Arc
    * - base
      - SS
-     - 3.2
-     - ``clk_core`` to ``hdr_out_data[0]``, rise
-     - 35.7
-     - hold of ``hdr_in_valid``, fall
-   * - base
-     - FF
-     - 1.6
-     - ``clk_core`` to ``hdr_out_data[0]``, rise
-     - 20.1
-     - hold of ``hdr_in_valid``, fall
-   * - rule logging
-     - SS
-     - 9.3
+     - 10.3
      - ``clk_core`` to ``hdr_out_data[255]``, rise
-     - 31.7
-     - hold of ``hdr_in_data[255]``, fall
-   * - rule logging
+     - 33.3
+     - hold of ``hdr_in_data[511]``, fall
+   * - base
      - FF
      - 4.7
      - ``clk_core`` to ``hdr_out_data[255]``, rise
-     - 17.2
+     - 17.9
+     - hold of ``hdr_in_data[511]``, fall
+   * - rule logging
+     - SS
+     - 10.4
+     - ``clk_core`` to ``hdr_out_data[255]``, rise
+     - 34.1
      - hold of ``hdr_in_data[255]``, fall
+   * - rule logging
+     - FF
+     - 4.8
+     - ``clk_core`` to ``hdr_out_data[255]``, rise
+     - 18.7
+     - hold of ``hdr_in_valid``, fall
 
-The figures are from the views of runs 36 and 37.
+The figures are from the views of runs 55 and 56.
 
 Against the block, setup and hold agree exactly and the clock-to-output
 arcs of the model are later. Against the derated block the model asks for
 less setup and hold and gives its outputs earlier. The chip must cover that
 difference with its own derates or with margin at the boundary.
 
-Inside the block, hold at FF is +9.8 ps in the base revision (run 36) and
-+7.8 ps in the logging revision (run 37). That room is kept on purpose,
-because flat timing of the chip with the block's netlist and SPEF can read
-hold inside the block a few ps worse than the block alone. The ECO aims at
-14 ps and its full re-route takes some of it back, so the logging revision
-ended under the 10 ps that the block means to keep. For release 1.1 the ECO
-gives every pin still under 10 ps after its re-route a delay cell of its
-own and routes only those nets again; in the 4,696-site trial of the
-logging revision (run 41) that took hold at FF from +8.6 to +10.4 ps, and
-release 1.1 reads +11.5 ps (base, run 43) and +10.5 ps (logging, run 44)
-at sign-off.
+Inside the block, hold at FF is +10.9 ps in the base revision (run 55)
+and +10.5 ps in the logging revision (run 56). The block keeps at least
+10 ps on purpose, because flat timing of the chip with the block's netlist
+and SPEF can read hold inside the block a few ps worse than the block
+alone. Release 1.0 ended under it (+9.8 and +7.8 ps, runs 36 and 37);
+release 1.1 reads +11.5 and +10.5 ps (runs 45 and 46), and the release 1.2
+ECO checks hold at FF after its route and mends any pin under 10 ps with
+one buffer-only round.
 
 Pins
 ----
 
 The table below is generated from the LEF abstract of the base revision's
-views of run 36 by ``tools/pin_table.py``. The logging revision's pins are
-the same by ``checks/pin_compare.py``.
+release 1.2 views by ``tools/pin_table.py`` (``make hand-off-eco1``). The
+logging revision's pins and both revisions' release 1.1 pins are the same
+by ``checks/pin_compare.py``.
 
 .. include:: pins.rst
    :start-line: 4
@@ -441,10 +452,10 @@ Known limits
 The full list of open items, with their causes, is in Izola-ACL release
 notes.
 
-* The design is not signed off at every target. Utilization is 41.7%
-  (base) and 44.1% (logging) against 44% and 48%, and the logging
-  revision's chains of 685 and 686 flops miss the floorplan check's band of
-  540 to 660. Neither changes the views or the boundary.
+* Release 1.0 was not signed off at every target (utilization 41.7% and
+  44.1%, and the logging revision's chains outside the floorplan check's
+  band). Releases 1.1 and 1.2 meet every target; their sign-off results
+  are in Izola-ACL release notes.
 * The SRAM views are typical only, and the macros have no layout. Timing
   through the SRAMs at SS and FF, the macro power and the IR drop are
   estimates.

@@ -318,3 +318,89 @@ The two killed runs were then run on their own on the same databases:
 
 Four sign-off runs and their own checks fit in the machine's memory side
 by side; six do not.
+
+Release build (runs 53 to 56)
+-----------------------------
+
+One ``make signoff`` of a40076f ran from 07:17 in a clean checkout with
+an empty build folder, with nothing else on the machine. It built release
+1.1 in both revisions side by side (runs 53 and 54, GDS at 09:04, 1 h 47
+min), then both ECOs side by side from 09:06 (runs 55 and 56):
+
+.. code-block:: text
+
+    ECO: 110 cells added, 187 nets routed again, 34.2 minutes                     (base)
+    [ERROR FLW-0920] The ECO's detailed route stopped (DRT-1231), 2 nets written to .../6_eco1_no_access.txt
+    ECO: 111 cells added, 189 nets routed again, 38.4 minutes                     (logging, second session)
+
+The logging revision's first session stopped after 11 minutes on the same
+two nets as run 52's (``net10665`` and ``net10737``, scan-enable pins of
+``u_port_class``), and the second session, with those nets' wires
+destroyed too, routed clean. Both ECOs ended with their reports and GDS
+at 09:59.
+
+``tools/stage_compare.py`` against release 1.1 (runs 45 and 46): in the
+base revision every results file from synthesis to the final database,
+SPEF, netlist, DEF and GDS is the same, 5_1_grt.odb included; in the
+logging revision every file is the same but 5_1_grt.odb, as for runs 47
+and 48 (runs 46's folder also holds a 6_final.v.pkl written beside the
+netlist after that run; where it came from was not traced, and no flow
+stage writes it). Against the earlier ECOs (runs 51 and 52): in the base
+revision every file is the same but ``6_eco1_started``, the ECO's start
+time; in the logging revision the database binaries 6_1_fill.odb and
+6_final.odb differ, and every DEF, netlist, SPEF, GDS and every list the
+ECO writes (added cells, changed and routed nets, edits, no-access nets,
+the round's Tcl, the router's DRC reports) are the same.
+
+Its sign-off step started the four sign-off runs side by side with their
+own checks. A memory log (``free`` every 30 seconds) read 48.3 GB in use
+at 10:14, and the kernel's out-of-memory killer stopped an openroad
+process of ``izola_acl``'s routing check and the sign-off processes of
+both ECO configurations:
+
+.. code-block:: text
+
+    ERROR routing      5 of 6 items passed, 933 s
+            error rules: openroad exited with -9: SCRIPT FINISHED; see .../signoff/izola_acl/routing/tile21.log
+    SIGNOFF FAIL izola_acl (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    make[3]: *** [flow/eco1/eco1.mk:136: eco1-signoff-run] Killed              (both ECO configurations)
+
+So four sign-off runs with their own checks do not fit in the machine's
+47 GB even with nothing beside them; the last session's release attempt
+had blamed only the two ``--release`` runs started beside it. The make was
+stopped in its hand-off, and 60b91f2 makes ``make signoff`` run the
+sign-off runs two at a time; it changes no stage's inputs. The clone was
+brought forward to it and ``make signoff`` run again, from 10:31 to 11:28,
+reusing every stage and both ECOs by their input hashes. Memory peaked at
+35.6 GB.
+
+.. code-block:: text
+
+    SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``frozen`` (7 of 7), ``goals`` (8 of 8) and ``record`` (17 of 17) passed
+in both ECO configurations. Every sign-off figure of the four runs equals
+that of the same configuration on runs 47, 48, 51 and 52 but
+``rtl_simulation_s``. Every own check passed on all four databases, with
+the same figures as before: utilization 44.6% and 47.2% (1.1), 44.7% and
+47.3% (1.2); SLVT 11.0% and 12.8%; port registers 30.0/21.1 and 39.3/29.3
+ps (1.1) and 30.0/21.1 and 39.4/29.3 ps (1.2) at SS/FF; scan shift of
+1,055, 1,054, 1,087 and 1,086 bits with 0 mismatches; floorplan check,
+shift timing and four-state runs passing, and the checks' tests failing
+their damaged copies. The hand-off of both releases found ports alike in
+every view, 1,065 pins alike between the revisions of each release and
+between each 1.2 revision and its 1.1 one, model checks of 10.3/4.7 ps
+(base) and 10.4/4.8 ps (logging), and regenerated the pin and port budget
+tables byte for byte as committed.
+
+``signoff run --release`` on the same databases, each with its own
+``--out``, side by side:
+
+.. code-block:: text
+
+    SIGNOFF PASS izola_acl_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults

@@ -62,6 +62,10 @@ No.  Date        Commit   Stage reached     WNS ps    TNS ps  Hold    Overflow  
 50   2026-12-25  a3ad40f  ECO, sign-off     -11.6     -13.1   +10.5   n/a       0       9,095     `eco 1.2`_ (logging ECO on run 48)
 51   2026-12-25  98ddf86  ECO, sign-off     +18.0     0       +10.9   n/a       0       8,593     `eco 1.2`_ (base ECO on run 47)
 52   2026-12-25  98ddf86  ECO, sign-off     +22.3     0       +10.5   n/a       0       9,095     `eco 1.2`_ (logging ECO on run 48)
+53   2026-12-25  a40076f  GDS, sign-off     +18.2     0       +11.5   0         0       8,578     `eco 1.2`_ (base, 1.1 in the release build)
+54   2026-12-25  a40076f  GDS, sign-off     +22.3     0       +10.5   0         0       9,080     `eco 1.2`_ (logging, 1.1 in the release build)
+55   2026-12-25  a40076f  ECO, sign-off     +18.0     0       +10.9   n/a       0       8,593     `eco 1.2`_ (base ECO on run 53, release)
+56   2026-12-25  a40076f  ECO, sign-off     +22.3     0       +10.5   n/a       0       9,095     `eco 1.2`_ (logging ECO on run 54, release)
 ===  ==========  =======  ================  ========  ======  ======  ========  ======  ========  ================================
 
 Run 1's slack is of the synthesized netlist without wires. Run 3's overflow
@@ -123,7 +127,12 @@ Runs 47 and 48 rebuilt release 1.1 by ``make`` from a clean checkout of
 ce2b22a in an empty build folder; they were not signed off, and their DEF,
 SPEF, netlist and GDS equal runs 45 and 46's. Runs 49 and 50 are the
 release 1.2 ECO on them, and runs 51 and 52 the ECOs of release 1.2, all
-with sign-off's readings (the hold column is the fast corner's). Trials that started from another run's database (the
+with sign-off's readings (the hold column is the fast corner's). Runs 53
+to 56 are release 1.2's build: one ``make signoff`` of a40076f from a clean
+checkout in an empty build folder made release 1.1 (runs 53 and 54) and
+the ECOs on it (runs 55 and 56), and their sign-off readings come from
+``make signoff`` of 60b91f2 over that build (Release make signoff in the
+record). Trials that started from another run's database (the
 release 1.2 ECO trials on runs 45 and 46, the
 ECO trials and the margin trial on run 7, the IR estimate on run 3) have no
 row of their own and are recorded with that run. n/a marks a figure that

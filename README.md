@@ -13,7 +13,8 @@ revision (`IZOLA_RULE_LOG`).
 
 <img src="doc/images/izola_acl_eco1_routed.png" width="60%" alt="Routed base revision of release 1.2: the macro wall along the north edge with its channels, the bucket and class-map macros on the south edge, cell density in blue, the clock tree in red">
 
-The base revision of release 1.2 (run 51), drawn from its final database by
+The base revision of release 1.2 (run 51; run 55, the release build, has
+the same DEF and GDS), drawn from its final database by
 `flow/scripts/layout_picture.py` (`make eco1-picture`). The ten tall macros
 form the wall along the north edge, and the logic lives in the band along
 the south edge and in the channels between the macros. The rule-logging
@@ -25,35 +26,30 @@ Release 1.2 adds a disable bit for each of the eight VPC slots (table 19),
 so that software can rewrite one slot's tables while the other seven carry
 traffic. It is made as a functional ECO on release 1.1's final databases of
 both revisions, with outline, pins, macros and the place of every 1.1 cell
-kept. Runs 47 and 48 rebuilt release 1.1 by `make` from a clean checkout in
-an empty build folder (DEF, SPEF, netlist and GDS equal to runs 45 and
-46's), and runs 51 (base) and 52 (rule logging) are the ECOs of 98ddf86 on
-them. One `make signoff` of ccb8235 over that build (its stages and ECOs
-reused by their input hashes) gave:
+kept. It is the build of 60b91f2. One `make signoff` of a40076f (the same
+stage inputs) from a clean checkout in an empty build folder rebuilt
+release 1.1 (runs 53 and 54, the same
+result files as runs 45 and 46) and made the ECOs on it, runs 55 (base) and
+56 (rule logging). Its four sign-off runs side by side took the machine's
+memory over, so the clone was brought forward to 60b91f2, which runs them
+two at a time and changes nothing else, and `make signoff` was run again
+over that build, reusing every stage and both ECOs by their input hashes:
 
     SIGNOFF PASS izola_acl: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS izola_acl_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS izola_acl_log_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-and every own check passed on all four databases, with the hand-off views
-of both releases (1,065 pins alike between the revisions and between the
-releases). Its other two sign-off runs were killed by the machine's
-out-of-memory killer, because two `--release` runs had been started beside
-them, so they were run again on their own:
-
-    SIGNOFF PASS izola_acl_log: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS izola_acl_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults   (its --release run)
-
-`signoff run --release` then passed both ECO configurations (30 passed
-each). Release 1.2 is
-therefore signed off by separate runs on the databases of one build, and
-not by a single `make signoff` that passed in all four; the release note
-says what remains.
+Every own check passed on all four databases, and the hand-off views of
+both releases were built and checked (1,065 pins alike between the
+revisions and between the releases). `signoff run --release` then passed
+both ECO configurations (30 passed each).
 
 | Release | Commit | Outline (core) | Runs | Verdicts |
 | --- | --- | --- | --- | --- |
 | 1.0 | a22731f | 4,858 sites, 262.332 x 162.00 um | 36, 37 | `--release` PASS in both; utilization missed in both |
 | 1.1 | f97a3a4 | 4,683 sites, 252.882 x 162.00 um | 45, 46 | `make signoff` PASS in both, `--release` PASS in both; every own check passes |
-| 1.2 | ccb8235 | 1.1's | 51, 52 (ECOs on 47, 48) | PASS in all four by runs on one build (two after an out-of-memory kill in `make signoff`), `--release` PASS in both; every own check passes |
+| 1.2 | 60b91f2 | 1.1's | 55, 56 (ECOs on 53, 54) | `make signoff` PASS in all four (stages built by a40076f), `--release` PASS in both; every own check passes |
 
 The release note (`doc/release.rst`) gives each release's verdicts, own
 checks and open items, and `runs/index.rst` the runs and their records.
@@ -62,15 +58,16 @@ from one release (`doc/integration.rst`).
 
 ## Targets and results
 
-These are release 1.2's figures, from runs 51 (base) and 52 (rule logging),
-the ECOs of 98ddf86 on release 1.1's rebuilt databases. Sign-off figures are
-those of `signoff run --record` on them, and the rest come from the
-project's own checks on the same databases. Limits that the requirements
+These are release 1.2's figures, from runs 55 (base) and 56 (rule logging),
+the ECOs of the release `make signoff` on release 1.1's rebuilt databases.
+Sign-off figures are those of that `make signoff`, and the rest come from
+the project's own checks in it; runs 51 and 52 gave every one of them the
+same. Limits that the requirements
 leave to sign-off are marked as sign-off limits. Release 1.1's figures
 (runs 45 and 46) are in the release note; they differ from these by the
 ECO only.
 
-| Target | Requirement | Base, run 51 | Logging, run 52 |
+| Target | Requirement | Base, run 55 | Logging, run 56 |
 | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | PASS, 30 checks; `--release` PASS, 30 | PASS, 30 checks; `--release` PASS, 30 |
 | Setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 at 941 ps | +18.0 ps | +22.3 ps |
@@ -149,13 +146,20 @@ it, makes the ECO on each revision's 1.1 final database (`make eco1`,
 `flow/eco1/`), and signs off the two ECO configurations
 (`signoff/izola_acl_eco1.toml`, `signoff/izola_acl_log_eco1.toml`) with the
 own checks on the ECO'd databases (`make eco1-own-checks`), before the
-views of both releases (`make hand-off hand-off-eco1`). The ECO took 46 and
-61 minutes on the two revisions (runs 49 and 50, with the final report and
-GDS; the logging revision's includes a session stopped on DRT-1231), where
-1.1's closure fill step took 63.
+views of both releases (`make hand-off hand-off-eco1`). The ECOs took 54
+minutes side by side (runs 55 and 56, with the final reports and GDS; the
+logging revision's includes a first session of 11 minutes stopped on
+DRT-1231), where 1.1's closure fill step took 63. The release build of
+a40076f took 1 h 47 min to release 1.1's GDS, 54 minutes for the ECOs,
+and, two sign-off runs at a time (60b91f2), 57 minutes for the four
+sign-off runs, their own checks and the hand-off of both releases. The
+ECOs repeat too: runs 55 and 56 gave the same DEF, netlist, SPEF and GDS
+as runs 51 and 52, and the same sign-off figures but the simulation's run
+time.
 
 A release is built from its commit: `git checkout a22731f && make signoff`
-gives release 1.0 in its own outline, and f97a3a4 gives release 1.1.
+gives release 1.0 in its own outline, f97a3a4 gives release 1.1, and
+60b91f2 gives release 1.2 (with 1.1's databases under it).
 
 ## Layout of the repository
 
