@@ -432,7 +432,9 @@ therefore 0.216 um wide, which gives each M5-M6 via four cuts, and M5 and
 M6 run at a 5.4 um pitch. The drop is estimated on the placed design by
 ``flow/scripts/ir_estimate.tcl`` from a power map by region and checked
 at sign-off. Sign-off reads 1.13% for the base revision (run 36) and 0.98%
-for the logging revision (run 37), both on VSS. Its worst cell is not at the
+for the logging revision (run 37), both on VSS; in release 1.1's outline
+it reads 1.08% and 0.94%, before and after the release 1.2 ECO (runs 53
+to 56). Its worst cell is not at the
 top of the band but at a clock buffer in its middle, ``sram_clock_path_20``
 at (158.7, 46.4) um in the base revision, where the drop rose from 6.3 mV
 in run 32 to 7.9 mV in run 36.
@@ -618,18 +620,23 @@ Each was taken through generic ``synth -flatten`` and written with
 ``write_verilog -noattr``. The two netlists (48,862 generic cells each) are
 byte-identical.
 
-=============================  ================  ====================
-Figure                         Base              Logging
-=============================  ================  ====================
-Instances at synthesis         49,550 (run 21)   52,549 (run 22)
-Scan flops                     10,289 (run 21)   10,962 (runs 22, 23)
-Routed utilization             41.7% (run 36)    44.1% (run 37)
-=============================  ================  ====================
+==================================  ================  ====================
+Figure                              Base              Logging
+==================================  ================  ====================
+Instances at synthesis              49,550 (run 21)   52,549 (run 22)
+Scan flops                          10,289 (run 21)   10,962 (runs 22, 23)
+Routed utilization, release 1.0     41.7% (run 36)    44.1% (run 37)
+Routed utilization, release 1.1     44.6% (run 53)    47.2% (run 54)
+Scan flops, release 1.2             10,305 (run 55)   10,978 (run 56)
+Routed utilization, release 1.2     44.7% (run 55)    47.3% (run 56)
+==================================  ================  ====================
 
 The instances are ORFS's ``synth_stat`` count and include the 14 SRAM
-macros. Without them the sign-off command reads 49,536 and 52,535.
-Utilization follows the definition in Floorplan, with 8,831 um2 of cells
-in run 36 and 9,332 um2 in run 37.
+macros. Without them the sign-off command reads 49,536 and 52,535 (release
+1.2's patched RTL: 49,705 and 52,595, runs 55 and 56). Utilization follows
+the definition in Floorplan, with 8,831 um2 of cells in run 36 and 9,332
+um2 in run 37 in release 1.0's outline, and 8,762 and 9,264 um2 (runs 53
+and 54) and 8,777 and 9,279 um2 (runs 55 and 56) in release 1.1's.
 
 Latency, macros, outline and pins are the same in both revisions. The
 placement of both in one outline, with each region's density, is recorded
