@@ -43,7 +43,9 @@ Review of the plan
        both revisions (runs 4 and 5), and with the logging revision in the
        proposed outline (run 8). The floorplan check holds the budgets. It
        passed for the base revision in run 21 and failed for the logging
-       revision on chain length in runs 22 and 23 (an open item).
+       revision on chain length in runs 22 and 23, against release 1.0's
+       band of 540 to 660 flops. It passes both revisions from release 1.1
+       on.
    * - 3
      - The plan puts about 100 mW in the block, about 3 W/mm2 over the trie
        pairs, but one feed point per 50 um bump read 2.7% at 1.6 W/mm2 on

@@ -231,9 +231,12 @@ first load goes in this order.
 3. Write the control word with enable 1 and the required default verdict.
 
 With ``RANGE_ENTRIES`` at 48, a full load is 3,252 packets in the base
-revision and 3,255 in the logging revision, or about 3.1 us back to back. After a later reset the SRAM tables, the ranges and the deny
-mask keep their content, but the offsets, any changed seeds and the control
-word must be written again. Pair updates and rehashing are described in
+revision and 3,255 in the logging revision, or about 3.1 us back to back.
+After a later reset the SRAM tables, the ranges and the deny mask keep
+their content, but the offsets, any changed seeds, the slot disable word,
+the sampling word (rule logging) and, last, the control word must be
+written again, and so must every word whose write packet had not left
+when the reset came. Pair updates and rehashing are described in
 Izola-ACL interface, Bucket tables and Ordering.
 
 The SRAM write enables are not blocked in test mode, and the flop tables sit

@@ -44,8 +44,8 @@ A header is accepted at every rising edge at which ``hdr_in_valid`` and
 edge A+12 until edge A+13. Headers leave in the order in which they were
 accepted, one for each accepted header, unless a reset drops them (see
 Reset). While ``hdr_out_valid`` is low, ``hdr_out_data`` keeps the value
-of the last header that left, and is undefined until the first header has
-left after power-up.
+of the last header that left, and is undefined after power-up, and after a
+scan test, until the first header has left.
 
 The latency is the same for every packet kind and every slot. Headers can
 be presented back to back for ever, so the block completes one lookup in
@@ -124,8 +124,8 @@ by one with opcode 0. A write returns the word's content from before the
 write. Address bits above those a table uses are ignored, so a 64-word
 table repeats every 64 addresses. The range table is the exception: it
 decodes all eight address bits and has ``RANGE_ENTRIES`` words (48 in
-this release). An address at or above that reads as zero and a write to
-it is ignored.
+this release). An address at or above that reads as zero, and a write to
+it is ignored and returns zero.
 
 ==  ===================  =====  =====  =======  =============================
 ID  Table                Words  Bits   Storage  Access edge (see Ordering)
@@ -255,13 +255,13 @@ The source and destination addresses each walk a leaf-pushed trie of
 four levels, one for each byte of the address, in separate tables. A
 128-bit word holds eight 16-bit entries. Entry i is bits 16i+15:16i.
 
-=======  =========================  =====================================
+=======  =========================  =====================================================
 Bits     Leaf entry (bit 15 = 1)    Inner entry (bit 15 = 0)
-=======  =========================  =====================================
+=======  =========================  =====================================================
 15       1                          0
 14:10    ignored                    ignored
-9:0      address group              bits 2:0: node in the next level
-=======  =========================  =====================================
+9:0      address group              bits 2:0: node in the next level, bits 9:3 ignored
+=======  =========================  =====================================================
 
 Write the address as bytes b0 (bits 31:24) to b3 (bits 7:0). The root is
 read at word {slot, b0[7:3]} and entry b0[2:0]. Level k (1 to 3) is read
@@ -451,7 +451,11 @@ sampled when the low n bits of the value that the LFSR held just before
 its E10 edge are all zero. With n = 0 every lookup is sampled. The LFSR
 never holds zero and has a period of 65,535, so a rate n samples
 2^(16-n) - 1 of every 65,535 lookups, slightly fewer than one in 2^n (one
-in 65,535 for n = 15). The LFSR takes the value ``16'hACE1``, and the
+in 65,535 for n = 15). These counts are over all lookups. A slot gets one
+in 2^n on average when its lookups fall at random places in the stream,
+but a slot whose lookups recur at a fixed spacing that shares a factor
+with 65,535 (3, 5, 17 or 257) can get a quite different share, and at
+large n none. The LFSR takes the value ``16'hACE1``, and the
 sampling word its reset value, with the control word (at T+1 in the terms
 of Reset).
 

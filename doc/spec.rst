@@ -241,11 +241,12 @@ run at 100 MHz only. The SRAMs are not in the chains.
 
 The plan set chains of about 600 flops for about 9,500 flops, near the
 first synthesis at 32 range entries (9,491 flops, run 1). The project's
-floorplan check holds every chain to 600 flops within 10%, or 540 to 660.
-At 48 range entries the base revision has 10,289 scan flops in chains of
-643 and 644 (run 21), and loading them takes 644 cycles, or 6.44 us. The
-logging revision has 10,962 scan flops in chains of 685 and 686 (runs 22
-and 23). That is outside the check's band, and it stands as an open item.
+floorplan check derives its band from each revision's scan-flop count: the
+16 chains within one flop of each other, or within five on a database
+changed by an ECO (see Release 1.2 ECO). Release 1.2 has chains of 643 to
+647 flops in the base revision and 685 to 689 in the logging revision
+(runs 55 and 56), so a full load takes 647 and 689 cycles, or 6.47 and
+6.89 us.
 
 Floorplan
 ---------
