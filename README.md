@@ -116,7 +116,7 @@ SLVT share and four-state checks on good and bad inputs
 only while `signoff/pending` lists it). For release 1.2 it also builds the
 patched copy (`make eco1-src`) and runs the ECO configurations' lock,
 design and bench, with the base configuration's mutants. CI (`.ci/run`)
-passed with an empty HOME in 12.8 minutes on a fresh clone of ffec0ad.
+passed with an empty HOME in 11.7 minutes on a fresh clone of c5558b6.
 
 `make signoff` rebuilds both revisions from synthesis to GDS side by side,
 runs the whole sign-off and the project's own checks (`make own-checks`) on
